@@ -5,7 +5,8 @@ The plan was given, with the requirements alone, to reviewers who had no part
 in it. They worked concrete cases through the design for ordinary operation,
 limits and mode changes, and the budgets, and reported only faults that they
 could show with a failing case. A second reading of the plan added the cases
-N1 to N6. Each row gives the case, its severity, the fix now in the plan and
+N1 to N6, and the change to eight scan chains a tile was reviewed in the same
+way (N7). Each row gives the case, its severity, the fix now in the plan and
 interface pages, and the bench run or layout check that covers it. Bench runs
 are named by their plusargs in ``designs/nlm_top.json``.
 
@@ -140,6 +141,15 @@ are named by their plusargs in ``designs/nlm_top.json``.
      - medium
      - It is sampled at ``hist_sof`` and kept with its frame's rows.
      - ``test=frames``
+   * - N7
+     - The tile synthesizes to about 8,900 flops, so four chains a tile hold
+       2,222 to 2,223 flops each, over the plan's 1,300.
+     - medium
+     - Eight chains a tile on ``scan_in[7:0]``, shared by the tiles, and
+       ``scan_out[8t+7:8t]``. The top's chains move to ``scan_in[13:8]`` and
+       ``scan_out[69:64]``. Each tile chain holds about 1,110 flops.
+     - target check (chain lengths), tile scan shift simulation, top
+       floorplan check
 
 Checked and found sound: bank capacities (216 histogram words, 240
 signature words), the nine-row histogram ring against the reach of three rows

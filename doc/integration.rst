@@ -60,8 +60,8 @@ through bypass.
 Test
 ----
 
-Scan uses ``test_mode``, ``scan_en``, ``scan_in[9:0]`` and
-``scan_out[37:0]`` as the plan's Test section lists. Enter shift or capture
+Scan uses ``test_mode``, ``scan_en``, ``scan_in[13:0]`` and
+``scan_out[69:0]`` as the plan's Test section lists. Enter shift or capture
 with every domain in reset or idle. ``pwr_req`` is 1 throughout
 ``test_mode``, so the tiles stay powered. BIST is started by writing
 ``CTRL.BIST_START`` and reports in ``STATUS`` and ``BIST_FAIL0`` and

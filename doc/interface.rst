@@ -216,13 +216,13 @@ Top ports
      - scan shift
    * - ``scan_in``
      - in
-     - 10
+     - 14
      - shift clocks
      - south
      - chain inputs
    * - ``scan_out``
      - out
-     - 38
+     - 70
      - shift clocks
      - south
      - chain outputs
@@ -674,11 +674,11 @@ driven by a top register. Every output is a register output.
      - scan shift
    * - ``scan_in``
      - in
-     - 4
+     - 8
      - chain inputs
    * - ``scan_out``
      - out
-     - 4
+     - 8
      - chain outputs
 
 Tile input transfer

@@ -381,13 +381,16 @@ Test
 Full scan with the ASAP7 mux-scan flop ``SDFH``, whose only output is QN, so
 the chains invert. Scan flops have no asynchronous reset, so every functional
 register resets synchronously. Only the reset synchronizers' and the
-two-flop synchronizers' stages stay off the chains. Each tile has four chains
-whose inputs are ``scan_in[3:0]``, shared by all eight tiles, and whose
-outputs reach ``scan_out[4t+3:4t]`` through the clamps. The top has six
-chains of its own: ``scan_in[7:4]`` to ``scan_out[35:32]`` on ``clk_core``,
-``scan_in[8]`` to ``scan_out[36]`` on ``clk_isp`` and ``scan_in[9]`` to
-``scan_out[37]`` on ``cfg_clk``. No chain is longer than 1,300 flops, and no
-chain mixes clocks or rails. Clock gates take ``scan_en`` or ``test_mode`` on
+two-flop synchronizers' stages stay off the chains. Each tile has eight
+chains whose inputs are ``scan_in[7:0]``, shared by all eight tiles, and whose
+outputs reach ``scan_out[8t+7:8t]`` through the clamps. The top has six
+chains of its own: ``scan_in[11:8]`` to ``scan_out[67:64]`` on ``clk_core``,
+``scan_in[12]`` to ``scan_out[68]`` on ``clk_isp`` and ``scan_in[13]`` to
+``scan_out[69]`` on ``cfg_clk``. No chain is longer than 1,300 flops, and no
+chain mixes clocks or rails. Four chains a tile, as first planned, would hold
+about 2,220 flops each, because the tile synthesizes to about 8,900 flops
+against the 5,200 that its first estimate implied, so the tile has eight
+chains of about 1,110 flops. Clock gates take ``scan_en`` or ``test_mode`` on
 their test enable.
 
 Power

@@ -318,12 +318,12 @@ foreach inst [$block getInsts] {
 result [expr {[llength $plain] == 0}] "[llength $plain] flops off the chains without a listed reason[expr {[llength $plain] ? {: } : {}}][lrange $plain 0 4]"
 
 set chain_plan {
-    scan_in[4] scan_out[32] clk_core
-    scan_in[5] scan_out[33] clk_core
-    scan_in[6] scan_out[34] clk_core
-    scan_in[7] scan_out[35] clk_core
-    scan_in[8] scan_out[36] clk_isp
-    scan_in[9] scan_out[37] cfg_clk
+    scan_in[8] scan_out[64] clk_core
+    scan_in[9] scan_out[65] clk_core
+    scan_in[10] scan_out[66] clk_core
+    scan_in[11] scan_out[67] clk_core
+    scan_in[12] scan_out[68] clk_isp
+    scan_in[13] scan_out[69] cfg_clk
 }
 set on_chains 0
 foreach {input output clock} $chain_plan {

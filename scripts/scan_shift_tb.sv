@@ -3,7 +3,7 @@
 
 module scan_shift_tb;
 
-  localparam int CHAINS = 4;
+  localparam int CHAINS = 8;
   localparam int MAX_LENGTH = 4096;
 
   logic        clk_core = 1'b0;
@@ -70,8 +70,10 @@ module scan_shift_tb;
       lfsr[k] = 16'hACE1 ^ (16'h1357 * (k + 1));
     end
     cycles = cycles * 2 + 32;
-    $display("scan_shift_tb: lengths %0d %0d %0d %0d, %0d shift cycles", length[0], length[1], length[2],
-             length[3], cycles);
+    for (int k = 0; k < CHAINS; k++) begin
+      $display("scan_shift_tb: chain %0d holds %0d flops", k, length[k]);
+    end
+    $display("scan_shift_tb: %0d shift cycles", cycles);
 
     // Shift a pseudo-random stream through every chain, twice its length
     errors = 0;

@@ -68,8 +68,8 @@ module nlm_tb;
   logic pwr_ack;
   logic test_mode;
   logic scan_en;
-  logic [9:0] scan_in;
-  logic [37:0] scan_out;
+  logic [13:0] scan_in;
+  logic [69:0] scan_out;
 
   nlm_top dut (
     .clk_core    (clk_core),

@@ -72,19 +72,29 @@ set pt_in     [get_ports {pt_in_data[*] pt_in_valid}]
 set pt_out    [get_ports {pt_out_data[*] pt_out_valid}]
 set cfg_in    [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set cfg_out   [get_ports {cfg_ack cfg_rdata[*] pwr_req}]
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
-set isp_scan_in   [get_ports {scan_in[8]}]
-set isp_scan_out  [get_ports {scan_out[36]}]
-set cfg_scan_in   [get_ports {scan_in[9]}]
-set cfg_scan_out  [get_ports {scan_out[37]}]
+
+# scan_in[11:0] and scan_out[67:0] belong to the tile chains and the top's clk_core chains
+set core_scan_in_names {}
+for {set bit 0} {$bit < 12} {incr bit} {
+    lappend core_scan_in_names "scan_in\[$bit\]"
+}
+set core_scan_in [get_ports $core_scan_in_names]
+set core_scan_out_names {}
+for {set bit 0} {$bit < 68} {incr bit} {
+    lappend core_scan_out_names "scan_out\[$bit\]"
+}
+set core_scan_out [get_ports $core_scan_out_names]
+set isp_scan_in   [get_ports {scan_in[12]}]
+set isp_scan_out  [get_ports {scan_out[68]}]
+set cfg_scan_in   [get_ports {scan_in[13]}]
+set cfg_scan_out  [get_ports {scan_out[69]}]
 
 # Port budgets
 # The tester drives scan_in and samples scan_out only in shift, and the limits give the scan
 # ports no budget in the other modes. There they are timed as plain ports on their chain's
 # clock with 0.10 ns, a board wire's delay, so that they need no exception. A larger value
-# fails in capture, where the shared scan_in[3:0] must reach the far tiles and the tile
-# chains must reach scan_out[31:0] through the clamps within one clk_core cycle.
+# fails in capture, where the shared scan_in[7:0] must reach the far tiles and the tile
+# chains must reach scan_out[63:0] through the clamps within one clk_core cycle.
 if {$shift_mode} {
     set hist_budget 3000
     set out_budget 3000

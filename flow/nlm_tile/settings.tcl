@@ -36,7 +36,7 @@ set settings(place_density) 0.70
 
 # Scan chains, stitched by location after global placement. The tile has
 # no synchronizer, so no flop is left off.
-set settings(scan_chains) 4
+set settings(scan_chains) 8
 set settings(scan_band_um) 5.0
 set settings(scan_exclude) {}
 

@@ -2,9 +2,9 @@
 
 # Chains of the top: clock, scan inputs and scan outputs in the same order
 set scan_chain_plan {
-    clk_core {scan_in[4] scan_in[5] scan_in[6] scan_in[7]} {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}
-    clk_isp  {scan_in[8]} {scan_out[36]}
-    cfg_clk  {scan_in[9]} {scan_out[37]}
+    clk_core {scan_in[8] scan_in[9] scan_in[10] scan_in[11]} {scan_out[64] scan_out[65] scan_out[66] scan_out[67]}
+    clk_isp  {scan_in[12]} {scan_out[68]}
+    cfg_clk  {scan_in[13]} {scan_out[69]}
 }
 set scan_chain_max 1300
 

@@ -33,8 +33,8 @@ module nlm_tile #(
 
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
 );
 
   localparam int UNITS = NUM_DIST_UNITS;
@@ -47,7 +47,7 @@ module nlm_tile #(
   assign test_enable = test_mode | scan_en;
 
   // Chains are stitched in the layout, so the scan pins only reach the clock gates here.
-  assign scan_out = 4'd0;
+  assign scan_out = 8'd0;
 
   // input bus, registered at the pin
   logic        reset_n;

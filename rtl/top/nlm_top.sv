@@ -32,12 +32,12 @@ module nlm_top (
   input  logic         pwr_ack,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [9:0]   scan_in,
-  output logic [37:0]  scan_out
+  input  logic [13:0]  scan_in,
+  output logic [69:0]  scan_out
 );
 
   localparam int BUFFER_DEPTH = 16;
-  localparam int TILE_OUT_WIDTH = 93;
+  localparam int TILE_OUT_WIDTH = 97;
 
   // domain resets
   logic core_rst_n;
@@ -157,7 +157,7 @@ module nlm_top (
   logic [7:0]                               edge_tie;
   logic [7:0][TILE_OUT_WIDTH-1:0]           tile_out;
   logic [7:0][TILE_OUT_WIDTH-1:0]           tile_clamped;
-  logic [7:0][3:0]                          tile_scan_in;
+  logic [7:0][7:0]                          tile_scan_in;
   logic [7:0]                               res_valid;
   logic [7:0][63:0]                         res_data;
   logic [7:0]                               res_last;
@@ -591,7 +591,7 @@ module nlm_top (
       .clamp_open      (clamp_open),
       .tile_clk        (tile_clk[t]),
       .tile_rst_n      (tile_rst_n[t]),
-      .scan_in         (scan_in[3:0]),
+      .scan_in         (scan_in[7:0]),
       .tile_scan_in    (tile_scan_in[t]),
       .tile_in_ready   (tile_in_ready[t]),
       .tile_out        (tile_out[t]),
@@ -600,19 +600,19 @@ module nlm_top (
       .edge_tie        (edge_tie[t])
     );
 
-    assign res_valid[t] = tile_clamped[t][92];
-    assign res_data[t] = tile_clamped[t][91:28];
-    assign res_last[t] = tile_clamped[t][27];
-    assign res_row[t] = tile_clamped[t][26:19];
-    assign res_col[t] = tile_clamped[t][18:13];
-    assign res_frame[t] = tile_clamped[t][12];
-    assign tile_bist_done[t] = tile_clamped[t][10];
-    assign tile_bist_fail[6*t +: 6] = tile_clamped[t][9:4];
-    assign scan_out[4*t +: 4] = tile_clamped[t][3:0];
+    assign res_valid[t] = tile_clamped[t][96];
+    assign res_data[t] = tile_clamped[t][95:32];
+    assign res_last[t] = tile_clamped[t][31];
+    assign res_row[t] = tile_clamped[t][30:23];
+    assign res_col[t] = tile_clamped[t][22:17];
+    assign res_frame[t] = tile_clamped[t][16];
+    assign tile_bist_done[t] = tile_clamped[t][14];
+    assign tile_bist_fail[6*t +: 6] = tile_clamped[t][13:8];
+    assign scan_out[8*t +: 8] = tile_clamped[t][7:0];
   end
 
   // The top's own chains are stitched in the layout.
-  assign scan_out[37:32] = 6'd0;
+  assign scan_out[69:64] = 6'd0;
 
   nlm_tile u_tile0 (
     .clk_core       (tile_clk[0]),
@@ -629,21 +629,21 @@ module nlm_top (
     .in_west_edge   (edge_tie[0]),
     .in_east_edge   (1'b0),
     .in_ready       (tile_in_ready[0]),
-    .res_valid      (tile_out[0][92]),
-    .res_data       (tile_out[0][91:28]),
-    .res_last       (tile_out[0][27]),
-    .res_row        (tile_out[0][26:19]),
-    .res_col        (tile_out[0][18:13]),
-    .res_frame      (tile_out[0][12]),
+    .res_valid      (tile_out[0][96]),
+    .res_data       (tile_out[0][95:32]),
+    .res_last       (tile_out[0][31]),
+    .res_row        (tile_out[0][30:23]),
+    .res_col        (tile_out[0][22:17]),
+    .res_frame      (tile_out[0][16]),
     .res_ready      (res_ready[0]),
     .bist_start     (bist_start),
-    .bist_busy      (tile_out[0][11]),
-    .bist_done      (tile_out[0][10]),
-    .bist_fail      (tile_out[0][9:4]),
+    .bist_busy      (tile_out[0][15]),
+    .bist_done      (tile_out[0][14]),
+    .bist_fail      (tile_out[0][13:8]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_in[0]),
-    .scan_out       (tile_out[0][3:0])
+    .scan_out       (tile_out[0][7:0])
   );
 
   nlm_tile u_tile1 (
@@ -661,21 +661,21 @@ module nlm_top (
     .in_west_edge   (1'b0),
     .in_east_edge   (1'b0),
     .in_ready       (tile_in_ready[1]),
-    .res_valid      (tile_out[1][92]),
-    .res_data       (tile_out[1][91:28]),
-    .res_last       (tile_out[1][27]),
-    .res_row        (tile_out[1][26:19]),
-    .res_col        (tile_out[1][18:13]),
-    .res_frame      (tile_out[1][12]),
+    .res_valid      (tile_out[1][96]),
+    .res_data       (tile_out[1][95:32]),
+    .res_last       (tile_out[1][31]),
+    .res_row        (tile_out[1][30:23]),
+    .res_col        (tile_out[1][22:17]),
+    .res_frame      (tile_out[1][16]),
     .res_ready      (res_ready[1]),
     .bist_start     (bist_start),
-    .bist_busy      (tile_out[1][11]),
-    .bist_done      (tile_out[1][10]),
-    .bist_fail      (tile_out[1][9:4]),
+    .bist_busy      (tile_out[1][15]),
+    .bist_done      (tile_out[1][14]),
+    .bist_fail      (tile_out[1][13:8]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_in[1]),
-    .scan_out       (tile_out[1][3:0])
+    .scan_out       (tile_out[1][7:0])
   );
 
   nlm_tile u_tile2 (
@@ -693,21 +693,21 @@ module nlm_top (
     .in_west_edge   (1'b0),
     .in_east_edge   (1'b0),
     .in_ready       (tile_in_ready[2]),
-    .res_valid      (tile_out[2][92]),
-    .res_data       (tile_out[2][91:28]),
-    .res_last       (tile_out[2][27]),
-    .res_row        (tile_out[2][26:19]),
-    .res_col        (tile_out[2][18:13]),
-    .res_frame      (tile_out[2][12]),
+    .res_valid      (tile_out[2][96]),
+    .res_data       (tile_out[2][95:32]),
+    .res_last       (tile_out[2][31]),
+    .res_row        (tile_out[2][30:23]),
+    .res_col        (tile_out[2][22:17]),
+    .res_frame      (tile_out[2][16]),
     .res_ready      (res_ready[2]),
     .bist_start     (bist_start),
-    .bist_busy      (tile_out[2][11]),
-    .bist_done      (tile_out[2][10]),
-    .bist_fail      (tile_out[2][9:4]),
+    .bist_busy      (tile_out[2][15]),
+    .bist_done      (tile_out[2][14]),
+    .bist_fail      (tile_out[2][13:8]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_in[2]),
-    .scan_out       (tile_out[2][3:0])
+    .scan_out       (tile_out[2][7:0])
   );
 
   nlm_tile u_tile3 (
@@ -725,21 +725,21 @@ module nlm_top (
     .in_west_edge   (1'b0),
     .in_east_edge   (1'b0),
     .in_ready       (tile_in_ready[3]),
-    .res_valid      (tile_out[3][92]),
-    .res_data       (tile_out[3][91:28]),
-    .res_last       (tile_out[3][27]),
-    .res_row        (tile_out[3][26:19]),
-    .res_col        (tile_out[3][18:13]),
-    .res_frame      (tile_out[3][12]),
+    .res_valid      (tile_out[3][96]),
+    .res_data       (tile_out[3][95:32]),
+    .res_last       (tile_out[3][31]),
+    .res_row        (tile_out[3][30:23]),
+    .res_col        (tile_out[3][22:17]),
+    .res_frame      (tile_out[3][16]),
     .res_ready      (res_ready[3]),
     .bist_start     (bist_start),
-    .bist_busy      (tile_out[3][11]),
-    .bist_done      (tile_out[3][10]),
-    .bist_fail      (tile_out[3][9:4]),
+    .bist_busy      (tile_out[3][15]),
+    .bist_done      (tile_out[3][14]),
+    .bist_fail      (tile_out[3][13:8]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_in[3]),
-    .scan_out       (tile_out[3][3:0])
+    .scan_out       (tile_out[3][7:0])
   );
 
   nlm_tile u_tile4 (
@@ -757,21 +757,21 @@ module nlm_top (
     .in_west_edge   (1'b0),
     .in_east_edge   (1'b0),
     .in_ready       (tile_in_ready[4]),
-    .res_valid      (tile_out[4][92]),
-    .res_data       (tile_out[4][91:28]),
-    .res_last       (tile_out[4][27]),
-    .res_row        (tile_out[4][26:19]),
-    .res_col        (tile_out[4][18:13]),
-    .res_frame      (tile_out[4][12]),
+    .res_valid      (tile_out[4][96]),
+    .res_data       (tile_out[4][95:32]),
+    .res_last       (tile_out[4][31]),
+    .res_row        (tile_out[4][30:23]),
+    .res_col        (tile_out[4][22:17]),
+    .res_frame      (tile_out[4][16]),
     .res_ready      (res_ready[4]),
     .bist_start     (bist_start),
-    .bist_busy      (tile_out[4][11]),
-    .bist_done      (tile_out[4][10]),
-    .bist_fail      (tile_out[4][9:4]),
+    .bist_busy      (tile_out[4][15]),
+    .bist_done      (tile_out[4][14]),
+    .bist_fail      (tile_out[4][13:8]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_in[4]),
-    .scan_out       (tile_out[4][3:0])
+    .scan_out       (tile_out[4][7:0])
   );
 
   nlm_tile u_tile5 (
@@ -789,21 +789,21 @@ module nlm_top (
     .in_west_edge   (1'b0),
     .in_east_edge   (1'b0),
     .in_ready       (tile_in_ready[5]),
-    .res_valid      (tile_out[5][92]),
-    .res_data       (tile_out[5][91:28]),
-    .res_last       (tile_out[5][27]),
-    .res_row        (tile_out[5][26:19]),
-    .res_col        (tile_out[5][18:13]),
-    .res_frame      (tile_out[5][12]),
+    .res_valid      (tile_out[5][96]),
+    .res_data       (tile_out[5][95:32]),
+    .res_last       (tile_out[5][31]),
+    .res_row        (tile_out[5][30:23]),
+    .res_col        (tile_out[5][22:17]),
+    .res_frame      (tile_out[5][16]),
     .res_ready      (res_ready[5]),
     .bist_start     (bist_start),
-    .bist_busy      (tile_out[5][11]),
-    .bist_done      (tile_out[5][10]),
-    .bist_fail      (tile_out[5][9:4]),
+    .bist_busy      (tile_out[5][15]),
+    .bist_done      (tile_out[5][14]),
+    .bist_fail      (tile_out[5][13:8]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_in[5]),
-    .scan_out       (tile_out[5][3:0])
+    .scan_out       (tile_out[5][7:0])
   );
 
   nlm_tile u_tile6 (
@@ -821,21 +821,21 @@ module nlm_top (
     .in_west_edge   (1'b0),
     .in_east_edge   (1'b0),
     .in_ready       (tile_in_ready[6]),
-    .res_valid      (tile_out[6][92]),
-    .res_data       (tile_out[6][91:28]),
-    .res_last       (tile_out[6][27]),
-    .res_row        (tile_out[6][26:19]),
-    .res_col        (tile_out[6][18:13]),
-    .res_frame      (tile_out[6][12]),
+    .res_valid      (tile_out[6][96]),
+    .res_data       (tile_out[6][95:32]),
+    .res_last       (tile_out[6][31]),
+    .res_row        (tile_out[6][30:23]),
+    .res_col        (tile_out[6][22:17]),
+    .res_frame      (tile_out[6][16]),
     .res_ready      (res_ready[6]),
     .bist_start     (bist_start),
-    .bist_busy      (tile_out[6][11]),
-    .bist_done      (tile_out[6][10]),
-    .bist_fail      (tile_out[6][9:4]),
+    .bist_busy      (tile_out[6][15]),
+    .bist_done      (tile_out[6][14]),
+    .bist_fail      (tile_out[6][13:8]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_in[6]),
-    .scan_out       (tile_out[6][3:0])
+    .scan_out       (tile_out[6][7:0])
   );
 
   nlm_tile u_tile7 (
@@ -853,21 +853,21 @@ module nlm_top (
     .in_west_edge   (1'b0),
     .in_east_edge   (edge_tie[7]),
     .in_ready       (tile_in_ready[7]),
-    .res_valid      (tile_out[7][92]),
-    .res_data       (tile_out[7][91:28]),
-    .res_last       (tile_out[7][27]),
-    .res_row        (tile_out[7][26:19]),
-    .res_col        (tile_out[7][18:13]),
-    .res_frame      (tile_out[7][12]),
+    .res_valid      (tile_out[7][96]),
+    .res_data       (tile_out[7][95:32]),
+    .res_last       (tile_out[7][31]),
+    .res_row        (tile_out[7][30:23]),
+    .res_col        (tile_out[7][22:17]),
+    .res_frame      (tile_out[7][16]),
     .res_ready      (res_ready[7]),
     .bist_start     (bist_start),
-    .bist_busy      (tile_out[7][11]),
-    .bist_done      (tile_out[7][10]),
-    .bist_fail      (tile_out[7][9:4]),
+    .bist_busy      (tile_out[7][15]),
+    .bist_done      (tile_out[7][14]),
+    .bist_fail      (tile_out[7][13:8]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (tile_scan_in[7]),
-    .scan_out       (tile_out[7][3:0])
+    .scan_out       (tile_out[7][7:0])
   );
 
 endmodule

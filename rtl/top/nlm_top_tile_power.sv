@@ -1,6 +1,6 @@
 // Tile clock, reset and clamps
 module nlm_top_tile_power #(
-  parameter int WIDTH = 94
+  parameter int WIDTH = 97
 ) (
   input  logic             clk_core,
   input  logic             rst_n,
@@ -12,8 +12,8 @@ module nlm_top_tile_power #(
   input  logic             clamp_open,
   output logic             tile_clk,
   output logic             tile_rst_n,
-  input  logic [3:0]       scan_in,
-  output logic [3:0]       tile_scan_in,
+  input  logic [7:0]       scan_in,
+  output logic [7:0]       tile_scan_in,
   input  logic             tile_in_ready,
   input  logic [WIDTH-1:0] tile_out,
   output logic [WIDTH-1:0] tile_out_clamped,
@@ -59,7 +59,7 @@ module nlm_top_tile_power #(
   // gate shared by all eight would drive a net across the die that only
   // test mode times.
   nlm_clamp #(
-    .WIDTH(4)
+    .WIDTH(8)
   ) u_scan_in_clamp (
     .tile_out(scan_in),
     .open    (test_mode),

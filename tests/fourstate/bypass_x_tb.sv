@@ -45,8 +45,8 @@ module bypass_x_tb;
   logic         pwr_ack = 0;
   logic         test_mode = 0;
   logic         scan_en = 0;
-  logic [9:0]   scan_in = 0;
-  logic [37:0]  scan_out;
+  logic [13:0]  scan_in = 0;
+  logic [69:0]  scan_out;
 
   nlm_top dut (.*);
 
@@ -251,7 +251,7 @@ module bypass_x_tb;
       check_known("cfg_ack", 256'(cfg_ack), 1);
       check_known("cfg_rdata", 256'(cfg_rdata), 32);
       check_known("pwr_req", 256'(pwr_req), 1);
-      check_known("scan_out", 256'(scan_out), 38);
+      check_known("scan_out", 256'(scan_out), 70);
     end
   end
 

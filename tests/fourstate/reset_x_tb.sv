@@ -41,8 +41,8 @@ module reset_x_tb;
   logic         pwr_ack = 0;
   logic         test_mode = 0;
   logic         scan_en = 0;
-  logic [9:0]   scan_in = 0;
-  logic [37:0]  scan_out;
+  logic [13:0]  scan_in = 0;
+  logic [69:0]  scan_out;
 
   nlm_top dut (.*);
 

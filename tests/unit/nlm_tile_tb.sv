@@ -34,7 +34,7 @@ module nlm_tile_tb;
   logic        bist_busy;
   logic        bist_done;
   logic [5:0]  bist_fail;
-  logic [3:0]  scan_out;
+  logic [7:0]  scan_out;
 
   always #0.5 clk = ~clk;
 
@@ -68,7 +68,7 @@ module nlm_tile_tb;
     .bist_fail      (bist_fail),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (4'd0),
+    .scan_in        (8'd0),
     .scan_out       (scan_out)
   );
 

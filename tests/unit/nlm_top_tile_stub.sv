@@ -29,8 +29,8 @@ module nlm_tile #(
   output logic [5:0]  bist_fail,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
 );
 
   // Results are each owned pixel's own histogram, released when its row
@@ -84,7 +84,7 @@ module nlm_tile #(
     return s;
   endfunction
 
-  assign scan_out = 4'd0;
+  assign scan_out = 8'd0;
   assign in_ready = buffer_fill + 12 <= BUFFER_BEATS;
 
   always_ff @(posedge clk_core) begin
