@@ -6,7 +6,7 @@ in it. They worked concrete cases through the design for ordinary operation,
 limits and mode changes, and the budgets, and reported only faults that they
 could show with a failing case. A second reading of the plan added the cases
 N1 to N6, and the change to eight scan chains a tile was reviewed in the same
-way (N7). Each row gives the case, its severity, the fix now in the plan and
+way (N7 to N9). Each row gives the case, its severity, the fix now in the plan and
 interface pages, and the bench run or layout check that covers it. Bench runs
 are named by their plusargs in ``designs/nlm_top.json``.
 
@@ -150,6 +150,23 @@ are named by their plusargs in ``designs/nlm_top.json``.
        ``scan_out[69:64]``. Each tile chain holds about 1,110 flops.
      - target check (chain lengths), tile scan shift simulation, top
        floorplan check
+   * - N8
+     - ``test_mode`` opens the clamps and starts the tile clocks at once, while
+       the rail may still be off for up to ``PWR_TIMEOUT`` (10 us, 1,000 shift
+       cycles), so an early shift reads floating tile outputs.
+     - medium
+     - The interface page tells the tester to wait for ``pwr_ack`` after
+       raising ``test_mode`` and before the first shift edge.
+     - none in the bench, which starts test mode with the rail on
+   * - N9
+     - The plan's floorplan still sized the tile from the estimate before
+       synthesis (3,400 um2 of cells), which gives 59.7% and not 53% with
+       the synthesized cells.
+     - medium
+     - The floorplan section gives the synthesized area (6,657 um2 with
+       flops at their scan twins' area) and the outlines that follow from
+       it. The flow sizes the core from the netlist.
+     - target check (starting utilization)
 
 Checked and found sound: bank capacities (216 histogram words, 240
 signature words), the nine-row histogram ring against the reach of three rows

@@ -487,7 +487,11 @@ Power handshake
 switch: ``pwr_req`` rises, the switch turns VDD_NLM on and raises
 ``pwr_ack``; ``pwr_req`` falls, the switch turns the rail off and lowers
 ``pwr_ack``. ``pwr_req`` only changes while ``pwr_ack`` equals it, except
-when a power-up times out. In ``test_mode``, ``pwr_req`` is 1.
+when a power-up times out. In ``test_mode``, ``pwr_req`` is 1, and a gate on
+VDD holds it there whatever the scan flops hold. ``test_mode`` also opens the
+clamps and starts the tile clocks at once, so the tester must wait for
+``pwr_ack`` to be 1 after raising ``test_mode`` and before the first shift
+edge.
 
 Power-up runs when ``BYPASS`` is written 0 with the rail off:
 

@@ -402,8 +402,10 @@ has no isolation cell, so each tile output passes an AND2 clamp in the top
 (``nlm_clamp``), placed in the spine at the tile's pins on VDD rows. The
 clamp enable is a ``clk_core`` register, and ``test_mode`` forces the clamps
 open so that the tiles' scan outputs pass. While the rail is off, the top
-holds every tile input at 0: the clock by its gate and the rest by registers
-held clear. The power sequence is in the interface page.
+holds every tile input at 0: the clock by its gate, ``scan_in`` by AND2
+gates on VDD that only ``test_mode`` opens, and the rest by registers held
+clear. ``test_mode`` and ``scan_en`` reach the tiles straight from their pins,
+which are 0 outside test. The power sequence is in the interface page.
 
 The static drop limit is 3% of each rail at 1.25 times the peak load. It is
 shared between the levels, since their drops add: 1.0% in the tile and 2.0%
@@ -429,7 +431,8 @@ sit between the window and the distance units. Ingest and the result buffer
 are at the pin edge.
 
 The core size follows from the synthesized netlist at 53% starting
-utilization, counting standard-cell and macro area over core area:
+utilization, counting standard-cell and macro area over core area, with
+each flop at its scan twin's area:
 
 .. list-table::
    :header-rows: 1
@@ -440,12 +443,13 @@ utilization, counting standard-cell and macro area over core area:
      - 5,618
    * - two ``fakeram7_256x32`` (8.36 x 42.0 um)
      - 702
-   * - standard cells at 4 units (estimate before synthesis)
-     - 3,400
+   * - standard cells at 2 units, synthesized, flops as ``SDFH``
+     - 6,657
    * - core at 53%
-     - 18,300
+     - 24,500
 
-With the width about the height plus 15 um, the core is about 143 x 128 um.
+With the width about the height plus 15 um, the core is 164.2 x 149.3 um and
+the die 166.4 x 149.9 um.
 The tile routes on M1 to M6. Its grid ends in M6 straps of VDD_NLM and VSS,
 which are its supply pins.
 
@@ -471,9 +475,9 @@ are at most 12 um and hold only taps, buffers and routes.
     +--------+--------+--------+--------+
         south: hist_, cfg_, pwr_, scan_ (centre)
 
-With tiles of 143 x 128 um, four across with five channels of about 10 um
-give about 622 um, and two rows with a 40 um spine and two edge channels
-give about 316 um. Over the tiles the top routes on M7 alone. The top's M6
+With tiles of 166.4 x 149.9 um, four across with channels of 5 to 8 um give
+a die 694.1 um wide, and two rows with the spine and two edge channels give
+351.3 um, an aspect of 1.98. Over the tiles the top routes on M7 alone. The top's M6
 and M7 straps carry VDD in the spine, and its M7 straps carry VDD_NLM and
 VSS over the tiles, joined to each tile's M6 pins. The bumps are a 50 um
 array whose sites are VDD, VDD_NLM or VSS: VDD_NLM and VSS over the tile
