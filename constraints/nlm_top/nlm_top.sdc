@@ -155,6 +155,12 @@ set_false_path -hold -from [get_ports pwr_ack]
 # (or drives the domain directly in test_mode), so it is bounded to one period of that domain.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
+if {$::nlm_mode eq "layout"} {
+    # A tile's view credits its own clock tree to a path that ends inside it, which the bound
+    # above does not, so flat timing is up to 200 ps harder. The layout holds the way to the
+    # tile pins to the top's share of the tile's input budget.
+    set_max_delay 550 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_tile*/rst_n]
+}
 set_max_delay $isp_period -ignore_clock_latency -from [get_ports rst_isp_n]
 set_false_path -hold -from [get_ports rst_isp_n]
 set_max_delay $cfg_period -ignore_clock_latency -from [get_ports rst_cfg_n]

@@ -11,36 +11,12 @@ set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_la
 set out $::env(BUILD_DIR)/nlm_top/cts
 set block [ord::get_db_block]
 
-# Read the tile's clock insertion delay from its slow Liberty view
-proc insertion_delay {liberty pin} {
-    set stream [open $liberty]
-    set text [read $stream]
-    close $stream
-    set start [string first "pin ($pin)" $text]
-    if {$start < 0} {
-        set start [string first "pin($pin)" $text]
-    }
-    if {$start < 0} {
-        return ""
-    }
-    set section [string range $text $start [expr {$start + 4000}]]
-    set found [regexp {timing_type\s*:\s*"?max_clock_tree_path"?\s*;(.*?)\}\s*\}} $section -> arc]
-    if {!$found} {
-        return ""
-    }
-    set values {}
-    foreach {- list} [regexp -all -inline {values\s*\(\s*"([^"]*)"} $arc] {
-        lappend values {*}[split [string map {, " "} $list]]
-    }
-    return [tcl::mathfunc::max {*}$values]
-}
-set tile_insertion [insertion_delay [lindex $::env(MACRO_LIBS_LIST) 0] $settings(tile_clock_pin)]
-if {$tile_insertion eq ""} {
-    puts "\[stage\] cts: the tile view gives no clock insertion delay, so its clock pin is balanced as a register"
-    set tile_insertion 0
-} else {
-    puts "\[stage\] cts: tile clock insertion delay $tile_insertion ps from its Liberty view"
-}
+# Read the tile's port-register clock arrival, written with its slow view
+set port_clock_file [file dirname [lindex $::env(MACRO_LIBS_LIST) 0]]/nlm_tile_port_clock_slow.txt
+set stream [open $port_clock_file]
+set tile_port_clock [dict get [read $stream] port_register_clock_ps]
+close $stream
+puts "\[stage\] cts: tile port registers $tile_port_clock ps behind the tile clock pin"
 
 # Build the three trees. The tree builder takes the tile's insertion delay from the same view,
 # so the tile clock pins come early by that much.
@@ -78,12 +54,8 @@ proc mean {values} {
     return [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
-# Compare each tile's clock, with its insertion delay, against the top registers that launch
-# into it or capture from it
-set skew_report [open $out/clock_arrivals.txt w]
-foreach tile [$block getInsts] {
-    if {[[$tile getMaster] getName] ne $settings(tile_master)} continue
-    set name [$tile getName]
+# Top registers that launch into a tile or capture from it
+proc tile_neighbours {name} {
     set registers {}
     foreach path [find_timing_paths -path_delay max -from [all_registers] -to [get_pins $name/*] \
             -group_path_count 200 -endpoint_path_count 1] {
@@ -93,10 +65,43 @@ foreach tile [$block getInsts] {
             -group_path_count 200 -endpoint_path_count 1] {
         dict set registers [get_full_name [get_cells -of_objects [$path pin]]] 1
     }
-    set arrivals [lmap register [dict keys $registers] {clock_arrival $register CLK}]
-    set tile_arrival [expr {[clock_arrival $name $settings(tile_clock_pin)] + $tile_insertion}]
-    set line [format "%s: tile %.1f ps with insertion, %d top registers %.1f ps, difference %.1f ps" \
-        $name $tile_arrival [llength $arrivals] [mean $arrivals] [expr {$tile_arrival - [mean $arrivals]}]]
+    return [dict keys $registers]
+}
+
+# Tile port registers minus the top registers around them, in ps
+proc tile_clock_difference {name neighbours} {
+    global settings tile_port_clock
+    set arrivals [lmap register $neighbours {clock_arrival $register CLK}]
+    set tile_arrival [expr {[clock_arrival $name $settings(tile_clock_pin)] + $tile_port_clock}]
+    return [list $tile_arrival [mean $arrivals] [expr {$tile_arrival - [mean $arrivals]}]]
+}
+
+# Delay each tile clock pin that the tree left early
+# The tree builder places a tile clock pin early by the view's clock tree delay, which is
+# that of the tile's latest register. The port registers come about 15 ps sooner, so a
+# tile that is still early here gets buffers in front of its clock pin.
+set skew_report [open $out/clock_arrivals.txt w]
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne $settings(tile_master)} continue
+    set name [$tile getName]
+    set neighbours [tile_neighbours $name]
+    set added 0
+    set lead $settings(tile_clock_lead_ps)
+    lassign [tile_clock_difference $name $neighbours] tile_arrival top_arrival difference
+    while {$difference < -$lead && $added < $settings(tile_clock_buffers_max)} {
+        set pin [get_pins $name/$settings(tile_clock_pin)]
+        insert_buffer -buffer_cell $settings(tile_clock_delay_cell) -load_pins $pin \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+        incr added
+        estimate_parasitics -placement
+        set before $difference
+        lassign [tile_clock_difference $name $neighbours] tile_arrival top_arrival difference
+
+        # Stop once another buffer would overshoot by more than it leaves
+        set lead [expr {max($lead, ($difference - $before) / 2.0)}]
+    }
+    set line [format "%s: tile port registers %.1f ps, %d top registers %.1f ps, difference %.1f ps, %d delay buffers" \
+        $name $tile_arrival [llength $neighbours] $top_arrival $difference $added]
     puts $skew_report $line
     puts "\[stage\] cts: $line"
 }

@@ -53,6 +53,11 @@ set settings(clock_root_buffer) BUFx16f_ASAP7_75t_L
 set settings(clock_cluster_size) 24
 set settings(clock_max_skew_ps) 25
 
+# Tile clock pins: delay buffers while a tile's port registers lead the top's by more than this
+set settings(tile_clock_lead_ps) 8
+set settings(tile_clock_buffers_max) 3
+set settings(tile_clock_delay_cell) BUFx4_ASAP7_75t_R
+
 # Repair after the trees
 set settings(setup_margin_ps) 10
 set settings(hold_margin_ps) 5
