@@ -105,7 +105,7 @@ test: unit fourstate fourstate-cases nlm_top-check-floorplan-case
 .PHONY: signoff
 signoff:
 	$(MAKE) BLOCK=nlm_tile nlm_tile-all
-	$(MAKE) BLOCK=nlm_top nlm_top-gds nlm_top-route-picture
+	$(MAKE) BLOCK=nlm_top nlm_top-gds nlm_top-route-picture nlm_top-power-sources-check
 	signoff run signoff/nlm_tile.toml
 	signoff run signoff/nlm_top.toml
 	$(MAKE) test

@@ -1,4 +1,4 @@
-include = "signoff/nlm_top.limits.toml"
+include = ["signoff/nlm_top.limits.toml", "signoff/nlm_top_sources.toml"]
 design = "designs/nlm_top.json"
 patience = 4
 

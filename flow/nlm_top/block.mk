@@ -26,7 +26,7 @@ NLM_TOP_LAYOUT_SDC := constraints/nlm_top/layout.sdc
 NLM_TOP_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 .PHONY: nlm_top-synth nlm_top-floorplan nlm_top-place nlm_top-cts nlm_top-grt nlm_top-route nlm_top-gds nlm_top-bumps \
-	nlm_top-power-sources nlm_top-picture nlm_top-route-picture nlm_top-check-floorplan nlm_top-check-route-floorplan \
+	nlm_top-power-sources nlm_top-power-sources-check nlm_top-picture nlm_top-route-picture nlm_top-check-floorplan nlm_top-check-route-floorplan \
 	nlm_top-check-floorplan-case
 
 nlm_top-synth: $(NLM_TOP_OUT)/synth/nlm_top.v
@@ -69,7 +69,7 @@ $(NLM_TOP_OUT)/place/nlm_top.odb: $(NLM_TOP_OUT)/floorplan/nlm_top.odb flow/nlm_
 
 # Clock trees, then setup and hold repair at the slow and fast corners
 $(NLM_TOP_OUT)/cts/nlm_top.odb: $(NLM_TOP_OUT)/place/nlm_top.odb flow/nlm_top/cts.tcl flow/common/top_corners.tcl \
-		$(NLM_TOP_TILE_FAST_LIB)
+		$(NLM_TOP_COMMON) $(NLM_TOP_TILE_FAST_LIB) $(dir $(NLM_TOP_TILE_LIB))nlm_tile_port_clock_slow.txt
 	@mkdir -p $(@D)
 	BLOCK=nlm_top SDC_FILE=$(NLM_TOP_LAYOUT_SDC) $(NLM_TOP_VIEWS) $(NLM_TOP_CORNERS) \
 	$(call run_layout,flow/nlm_top/cts.tcl,$(@D)/cts.log)
@@ -103,6 +103,12 @@ power/nlm_top_bumps.csv: $(NLM_TOP_OUT)/floorplan/nlm_top.odb power/make_bumps.p
 $(NLM_TOP_OUT)/route/power_sources.toml: $(NLM_TOP_OUT)/route/nlm_top.odb power/nlm_top_bumps.csv power/bump_sources.tcl
 	BLOCK=nlm_top BUMPS=power/nlm_top_bumps.csv SOURCES=$@ $(NLM_TOP_VIEWS) \
 	$(call run_layout,power/bump_sources.tcl,$(@D)/power_sources.log)
+
+# The committed feed points must be those of the layout just built
+nlm_top-power-sources-check: $(NLM_TOP_OUT)/route/power_sources.toml
+	@cmp -s $< signoff/nlm_top_sources.toml || \
+		(echo "power sources: signoff/nlm_top_sources.toml differs from $<, copy it after checking the grid"; exit 1)
+	@echo "power sources: signoff/nlm_top_sources.toml matches the routed top"
 
 # Pictures of the placed and the routed layout
 $(NLM_TOP_OUT)/%/nlm_top.png: $(NLM_TOP_OUT)/%/nlm_top.odb flow/nlm_top/picture.tcl
