@@ -110,3 +110,4 @@ signoff:
 	signoff run signoff/nlm_top.toml
 	$(MAKE) test
 	$(MAKE) BLOCK=nlm_tile nlm_tile-scan-shift NLM_TILE_SCAN_STAGE=eco
+	$(MAKE) BLOCK=nlm_top nlm_top-scan-shift nlm_top-scan-shift-case

@@ -27,7 +27,7 @@ NLM_TOP_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
 .PHONY: nlm_top-synth nlm_top-floorplan nlm_top-place nlm_top-cts nlm_top-grt nlm_top-route nlm_top-gds nlm_top-bumps \
 	nlm_top-power-sources nlm_top-power-sources-check nlm_top-picture nlm_top-route-picture nlm_top-check-floorplan nlm_top-check-route-floorplan \
-	nlm_top-check-floorplan-case
+	nlm_top-check-floorplan-case nlm_top-scan-shift nlm_top-scan-shift-case
 
 nlm_top-synth: $(NLM_TOP_OUT)/synth/nlm_top.v
 nlm_top-floorplan: $(NLM_TOP_OUT)/floorplan/nlm_top.odb
@@ -136,3 +136,38 @@ nlm_top-check-floorplan-case:
 	else \
 		grep -c MISS $(NLM_TOP_OUT)/check_case.log | sed 's/^/check_top_floorplan: bad case refused with /; s/$$/ misses/'; \
 	fi
+
+# Scan shift of the routed top, with the final tile netlist in all eight tiles
+NLM_TOP_SCAN_TILE   := $(BUILD_DIR)/nlm_tile/eco/nlm_tile.v
+NLM_TOP_SCAN_CHAINS := --chains $(NLM_TOP_OUT)/place/scan_chains.tsv --chains $(BUILD_DIR)/nlm_tile/place/scan_chains.tsv
+NLM_TOP_SCAN_OUT    := $(NLM_TOP_OUT)/scan_shift/route
+nlm_top-scan-shift: $(NLM_TOP_OUT)/route/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
+	@mkdir -p $(NLM_TOP_SCAN_OUT)
+	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_OUT)/route/nlm_top.v --netlist $(NLM_TOP_SCAN_TILE) \
+		$(NLM_TOP_SCAN_CHAINS) --drop-pinless --bench scripts/top_scan_shift_tb.sv --out $(NLM_TOP_SCAN_OUT)
+	$(call run_sim,$(NLM_TOP_SCAN_OUT)/files.f,top_scan_shift_tb,$(NLM_TOP_SCAN_OUT)/sim.log)
+
+# The same shift must refuse a copy of the netlist with one fault, and for
+# the right reason
+# $(1): fault, $(2): pattern of the bench's FAIL line, with no comma
+NLM_TOP_SCAN_CASE := tests/cases/top_scan_chain_broken
+define nlm_top_scan_case
+	@mkdir -p $(NLM_TOP_OUT)/scan_shift/$(1)
+	python3 $(NLM_TOP_SCAN_CASE)/break_netlist.py --fault $(1) --netlist $(NLM_TOP_OUT)/route/nlm_top.v \
+		--chains $(NLM_TOP_OUT)/place/scan_chains.tsv --out $(NLM_TOP_OUT)/scan_shift/$(1)/input/nlm_top.v
+	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_OUT)/scan_shift/$(1)/input/nlm_top.v \
+		--netlist $(NLM_TOP_SCAN_TILE) $(NLM_TOP_SCAN_CHAINS) --drop-pinless --bench scripts/top_scan_shift_tb.sv \
+		--out $(NLM_TOP_OUT)/scan_shift/$(1)
+	@if $(call run_sim,$(NLM_TOP_OUT)/scan_shift/$(1)/files.f,top_scan_shift_tb,$(NLM_TOP_OUT)/scan_shift/$(1)/sim.log); then \
+		echo "top scan shift passed the $(1) fault"; exit 1; \
+	elif ! grep -Eq '$(2)' $(NLM_TOP_OUT)/scan_shift/$(1)/sim.log; then \
+		echo "top scan shift failed the $(1) fault for another reason"; exit 1; \
+	else \
+		echo "top scan shift: $(1) fault refused"; \
+	fi
+endef
+
+# A flop of chain scan_in[9] bypassed, and pwr_req left to its register alone
+nlm_top-scan-shift-case: $(NLM_TOP_OUT)/route/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
+	$(call nlm_top_scan_case,chain,FAIL. [1-9][0-9]* of [0-9]* scan bits wrong on 1 outputs)
+	$(call nlm_top_scan_case,pwr_req,FAIL. 0 of [0-9]* scan bits wrong on 0 outputs. [1-9][0-9]* of [0-9]* pwr_req)
