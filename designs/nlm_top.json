@@ -2,6 +2,7 @@
   "top": "nlm_top",
   "files": [
     "rtl/lib/nlm_sync2.sv",
+    "rtl/lib/nlm_reset_mux.sv",
     "rtl/lib/nlm_reset_sync.sv",
     "rtl/lib/nlm_clock_gate.sv",
     "rtl/lib/nlm_clamp.sv",

@@ -21,6 +21,11 @@ module nlm_reset_sync (
   end
 
   // Scan shift and capture drive the domain's reset straight from the pin.
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  nlm_reset_mux u_reset_mux (
+    .test_mode (test_mode),
+    .pin_rst_n (rst_in_n),
+    .func_rst_n(stage2),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule

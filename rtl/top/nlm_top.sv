@@ -321,6 +321,21 @@ module nlm_top (
   );
 
   // live status bits
+  // tiles_on and bist_busy are decoded from state registers, so they are
+  // registered here to keep decode glitches away from the synchronizers.
+  logic tiles_on_status;
+  logic bist_busy_status;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      tiles_on_status <= 1'b0;
+      bist_busy_status <= 1'b0;
+    end else begin
+      tiles_on_status <= tiles_on;
+      bist_busy_status <= bist_busy;
+    end
+  end
+
   nlm_sync2 u_raw_now_sync (
     .clk     (cfg_clk),
     .async_in(raw_now),
@@ -329,13 +344,13 @@ module nlm_top (
 
   nlm_sync2 u_tiles_on_sync (
     .clk     (cfg_clk),
-    .async_in(tiles_on),
+    .async_in(tiles_on_status),
     .sync_out(tiles_on_cfg)
   );
 
   nlm_sync2 u_bist_busy_sync (
     .clk     (cfg_clk),
-    .async_in(bist_busy),
+    .async_in(bist_busy_status),
     .sync_out(bist_busy_cfg)
   );
 

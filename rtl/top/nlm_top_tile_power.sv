@@ -52,7 +52,12 @@ module nlm_top_tile_power #(
 
   // Scan shift and capture drive the tile reset straight from the pin,
   // through one multiplexer per tile so that no gate is shared across the die.
-  assign tile_rst_n = test_mode ? rst_core_n : reset_hold_n;
+  nlm_reset_mux u_reset_mux (
+    .test_mode (test_mode),
+    .pin_rst_n (rst_core_n),
+    .func_rst_n(reset_hold_n),
+    .rst_out_n (tile_rst_n)
+  );
 
   // Hold the scan inputs at 0 outside test mode, like every other input of
   // a tile whose rail may be off. Each tile has its own gates, because a
