@@ -55,3 +55,70 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "top scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Register port
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register field is wider than 16 bits (PWR_TIMEOUT), and writes to unused bits are ignored"
+
+# Clock-domain crossings
+# In capture the reset pins drive their domains directly, and the tester
+# holds them still while a pattern is captured.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_core_n", "rst_isp_n", "rst_cfg_n"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes a reset pin only between patterns"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bypass"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_hist_reset_sync.stage1", "u_hist_reset_sync.stage2", "u_out_reset_sync.stage1", "u_out_reset_sync.stage2"]
+reason = "asserted at once and released through two clk_core flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bypass"]
+from = ["rst_isp_n"]
+to = ["u_isp_reset_sync.stage1", "u_isp_reset_sync.stage2"]
+reason = "asserted at once and released through two clk_isp flops"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bypass"]
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset_sync.stage1", "u_cfg_reset_sync.stage2"]
+reason = "asserted at once and released through two cfg_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset_sync.stage2", "u_core_reset_sync.stage2"]
+reason = "each domain's synchronized reset reaches the other domain through a two-flop synchronizer, which tells it that the first is alive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_ack"]
+to = ["u_pwr_ack_sync.stage1"]
+reason = "board switch acknowledge, a level held until pwr_req changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_configured", "u_bist.done", "tiles_on_status", "bist_busy_status", "u_input.frame_raw", "u_power.command_on", "u_power.command_request", "u_sequencer.command_ack", "u_sequencer.command_result"]
+reason = "single-bit levels between clk_core and cfg_clk, each held until the other side answers or for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_to_core.request_toggle", "u_cfg_to_core.ack_toggle", "u_core_to_cfg.request_toggle", "u_core_to_cfg.ack_toggle"]
+reason = "toggle handshakes of the word transfers; a toggle changes again only after its answer returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_to_core.word_held"]
+reason = "configuration word held stable from the request toggle until its acknowledge, and taken by clk_core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_to_cfg.word_held"]
+reason = "status word held stable from the request toggle until its acknowledge, and taken by cfg_clk only on the synchronized request"
