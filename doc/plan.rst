@@ -449,7 +449,7 @@ each flop at its scan twin's area:
      - 24,500
 
 With the width about the height plus 15 um, the core is 164.2 x 149.3 um and
-the die 166.4 x 149.9 um.
+the die 165.2 x 150.4 um.
 The tile routes on M1 to M6. Its grid ends in M6 straps of VDD_NLM and VSS,
 which are its supply pins.
 
@@ -475,7 +475,7 @@ are at most 12 um and hold only taps, buffers and routes.
     +--------+--------+--------+--------+
         south: hist_, cfg_, pwr_, scan_ (centre)
 
-With tiles of 166.4 x 149.9 um, four across with channels of 5 to 8 um give
+With tiles of 165.2 x 150.4 um, four across with channels of 5 to 8 um give
 a die 694.1 um wide, and two rows with the spine and two edge channels give
 351.3 um, an aspect of 1.98. Over the tiles the top routes on M7 alone. The top's M6
 and M7 straps carry VDD in the spine, and its M7 straps carry VDD_NLM and
@@ -526,3 +526,14 @@ table names the run that covers each case. The workload run keeps every tile
 busy at back-to-back row bursts, toggles every pass-through bit in every
 cycle, and prints the two throughput figures that sign-off holds to their
 goals.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 99304fc (2026-12-23), the last change that the
+first sign-off runs called for (the reset select and status registers ahead
+of the crossings). From then on an RTL change needs a reason from a sign-off
+report, a review or a failing test, and the run record in ``runs/`` that gives
+it. The outlines of the frozen netlists at 53% starting utilization and about
+2:1 are those of the Floorplan section: tile die 165.2 x 150.4 um (core
+164.2 x 149.3 um), top die 694.1 x 351.3 um, whose rows fill the die.

@@ -197,3 +197,36 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 (drc check passed)
      - 24,859 die
      - ``signoff_tile_1.rst``
+   * - tile-route-5
+     - tile, eight scan chains
+     - 822f7b0
+     - route, views
+     - +28.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 13,457
+     - ``scan_skew_1.rst``
+   * - top-route-3
+     - top, tile views of tile-route-5, tile clocks balanced
+     - 12ef61f
+     - route, GDS
+     - +108.8
+     - 0
+     - +13.2 (SS), +7.7 (FF)
+     - 1 track
+     - 0
+     - 694.1 x 351.3 um die
+     - ``scan_skew_1.rst``
+   * - flat-2
+     - both levels, flat
+     - 12ef61f
+     - routed, flat timing
+     - +28.7
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - n/a
+     - ``scan_skew_1.rst``
