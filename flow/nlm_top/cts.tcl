@@ -129,6 +129,28 @@ foreach region [$block getRegions] {
 repair_design
 repair_timing -setup -setup_margin $settings(setup_margin_ps)
 repair_timing -hold -hold_margin $settings(hold_margin_ps)
+
+# Buffer each input that still meets logic directly
+# Hold repair has put buffers on nearly every input by now. Buffering all of them
+# at placement crowded the pass-through pins until global routing overflowed.
+set clock_ports {clk_core clk_isp cfg_clk}
+set buffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffered [$bterm getName]
+            break
+        }
+    }
+}
+foreach port $buffered {
+    insert_buffer -buffer_cell $settings(port_buffer_cell) -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name port_buffer -net_name port_buffer
+}
+puts "\[stage\] cts: [llength $buffered] inputs buffered: [lrange $buffered 0 9]"
 move_logic_out_of_channels
 detailed_placement
 check_placement

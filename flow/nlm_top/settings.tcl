@@ -58,6 +58,9 @@ set settings(tile_clock_lead_ps) 8
 set settings(tile_clock_buffers_max) 3
 set settings(tile_clock_delay_cell) BUFx4_ASAP7_75t_R
 
+# Input buffers for ports that repair left unbuffered
+set settings(port_buffer_cell) BUFx2_ASAP7_75t_R
+
 # Repair after the trees
 set settings(setup_margin_ps) 10
 set settings(hold_margin_ps) 5
