@@ -291,6 +291,7 @@ module nlm_tb;
   bit [8:0] out_first_col;
   bit out_first_raw;
   bit out_first_frame;
+  longint out_first_cycle;
   int core_reset_edges;
   int cut_histograms;
 
@@ -304,6 +305,7 @@ module nlm_tb;
         out_first_col = out_col;
         out_first_raw = out_raw;
         out_first_frame = out_frame;
+        out_first_cycle = core_cycle;
       end else if (out_row != out_first_row || out_col != out_first_col || out_raw != out_first_raw ||
                    out_frame != out_first_frame) begin
         fail($sformatf("tags changed inside a histogram at beat %0d: row %0d col %0d raw %0d frame %0d, first beat row %0d col %0d raw %0d frame %0d",
@@ -317,7 +319,7 @@ module nlm_tb;
       out_count = out_count + 1;
       if (out_count == 4) begin
         scoreboard.check_output(out_beats, out_first_frame, int'(out_first_row), int'(out_first_col), out_first_raw,
-                             core_cycle);
+                                core_cycle, out_first_cycle);
         out_count = 0;
       end
     end
@@ -667,7 +669,8 @@ module nlm_tb;
     end
     repeat (64) @(posedge clk_core);
     if (scoreboard.outstanding() > 0) begin
-      $display("[%0t] drain: %0d histograms still owed", $time, scoreboard.outstanding());
+      fail($sformatf("drain: %0d histograms still owed after %0d cycles without output", scoreboard.outstanding(),
+                     quiet));
     end
   endtask
 
@@ -717,6 +720,10 @@ module nlm_tb;
     $display("[%0t] %s: %0d histograms checked (%0d denoised, %0d raw, %0d zero-completed, %0d cut by a core reset), %0d beats accepted, %0d discarded, %0d pass-through cycles checked",
              $time, test_name, scoreboard.checked, scoreboard.denoised_seen, scoreboard.raw_seen, scoreboard.zero_completions,
              cut_histograms, accepted_beats, scoreboard.discards, pt_checked);
+    if (scoreboard.release_margin >= 0) begin
+      $display("[%0t] %s: results left at least %0d cycles after their row's release", $time, test_name,
+               scoreboard.release_margin);
+    end
     if (error_count() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -955,55 +962,55 @@ module nlm_tb;
     expect_discard(1'b1, "after beats ahead of the first hist_sof");
     expect_discard(1'b0, "after the clear");
 
-    set_rows(4);
+    set_rows(3);
     power_up();
 
     // early hist_sof on a histogram boundary
-    queue_frame(4, SCENE_NATURAL, 2 * COLUMNS + 100);
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL, 2 * COLUMNS + 100);
+    queue_frame(3, SCENE_NATURAL);
     drain();
     expect_discard(1'b0, "after an early hist_sof");
     progress("early hist_sof");
 
     // hist_sof on beat 2
-    queue_frame(4, SCENE_NATURAL, COLUMNS + 10);
+    queue_frame(3, SCENE_NATURAL, COLUMNS + 10);
     queue_beat(64'h1111, 1'b0);
     queue_beat(64'h2222, 1'b0);
     queue_beat(64'h3333, 1'b1);
     queue_beat(64'h4444, 1'b0);
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL);
     drain();
     expect_discard(1'b1, "after hist_sof on beat 2");
     progress("hist_sof on a middle beat");
 
     // beats after the last row
     for (int i = 0; i < 3; i++) queue_histogram(random_hist(4), 1'b0);
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL);
     drain();
     expect_discard(1'b1, "after beats past the last row");
     progress("beats after the last row");
 
     // the same in raw frames, where partial rows are forwarded
     power_down();
-    queue_frame(4, SCENE_NATURAL, 2 * COLUMNS + 57);
+    queue_frame(3, SCENE_NATURAL, 2 * COLUMNS + 57);
     queue_beat(64'h5555, 1'b0);
     queue_beat(64'h6666, 1'b0);
     queue_beat(64'h7777, 1'b1);
     queue_beat(64'h8888, 1'b0);
-    queue_frame(4, SCENE_NATURAL, 3 * COLUMNS + 3);
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL, 2 * COLUMNS + 3);
+    queue_frame(3, SCENE_NATURAL);
     for (int i = 0; i < 2; i++) queue_histogram(random_hist(4), 1'b0);
     drain();
     expect_discard(1'b1, "after framing errors in raw frames");
     progress("raw framing errors");
 
     // a core reset in mid-frame, then beats ahead of the next hist_sof
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL);
     wait_rows(2);
     core_reset_pulse();
     source_queue.delete();
     queue_histogram(random_hist(4), 1'b0);
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL);
     drain();
     expect_discard(1'b1, "after beats that followed a core reset");
     progress("discard after a core reset");
@@ -1013,31 +1020,25 @@ module nlm_tb;
   task automatic test_backpressure();
     sink_ready_percent = (seed % 2) ? 50 : 75;
     source_gap_percent = (seed % 2) ? 10 : 30;
-    setup_denoise(4, seed % 8);
+    setup_denoise(11, seed % 8);
 
-    queue_frame(4, SCENE_NATURAL);
-    queue_frame(2, SCENE_NATURAL);
+    // Hold out_ready low from the start of row 4 until the input has reached row 10, so that the writes
+    // of row 10 must wait for the fetches of row 3 and for the signature window of row 4.
+    queue_frame(11, SCENE_NATURAL);
+    wait_rows(9);
+    sink_low_left = 2000;
+    progress("out_ready low from the start of row 4");
     drain();
-    progress("random out_ready");
-
-    // long stretches of out_ready low
-    sink_ready_percent = 100;
-    sink_low_every = 3000;
-    sink_low_cycles = 3000;
-    set_rows(3);
-    queue_frame(3, SCENE_NATURAL);
-    drain();
-    progress("long out_ready low");
+    progress("random out_ready, input six rows ahead");
 
     // raw frames through the bypass skid
-    power_down();
-    sink_low_every = 0;
+    cfg_write(ADDR_CTRL, 32'h1);
     sink_ready_percent = (seed % 2) ? 40 : 60;
     source_gap_percent = 0;
-    queue_frame(2, SCENE_NATURAL);
+    queue_frame(1, SCENE_NATURAL);
     sink_low_every = 2000;
     sink_low_cycles = 700;
-    queue_frame(2, SCENE_NATURAL);
+    queue_frame(1, SCENE_NATURAL);
     drain();
     progress("raw frames under back-pressure");
   endtask
@@ -1045,41 +1046,41 @@ module nlm_tb;
   // Mode changes both ways at and inside frames
   task automatic test_bypass();
     start_up();
-    set_rows(3);
+    set_rows(2);
     sink_ready_percent = 70;
     queue_frame(2, SCENE_RANDOM);
     drain();
     progress("raw frames after reset");
 
     power_up();
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
 
     // bypass written inside a denoised frame: the next frame is raw and waits for the tiles
-    wait_rows(2);
+    wait_rows(1);
     cfg_write(ADDR_CTRL, 32'h1);
-    queue_frame(3, SCENE_NATURAL);
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     wait_status(ST_TILES_ON, 1'b0);
     drain();
     progress("denoised to raw inside a frame");
 
     // denoising requested inside a raw frame
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     wait_rows(1);
     power_up_watched();
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     drain();
     progress("raw to denoised inside a frame");
 
     // both ways at frame boundaries
     power_down();
-    queue_frame(2, SCENE_NATURAL);
+    queue_frame(1, SCENE_NATURAL);
     wait_source_empty();
     power_up();
     progress("both ways at frame boundaries");
 
     // BYPASS written back before the frame ends: no power cycle
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     wait_rows(1);
     begin
       tb_frame frame = scoreboard.last_frame();
@@ -1088,7 +1089,7 @@ module nlm_tb;
       cfg_write(ADDR_CTRL, 32'h0);
       if (frame.ended) fail("frame ended before BYPASS was written back");
       scoreboard.next_mode = MODE_DENOISE;
-      queue_frame(3, SCENE_NATURAL);
+      queue_frame(2, SCENE_NATURAL);
       drain();
       if (pwr_req_falls != falls) fail("power cycle after BYPASS was written back inside a frame");
     end
@@ -1099,14 +1100,14 @@ module nlm_tb;
   task automatic test_power();
     bit [31:0] data;
     start_up();
-    set_rows(3);
+    set_rows(2);
     set_shift(3);
 
     // slow acknowledge while raw frames stream
     board_on_ns = 2000.0;
-    for (int f = 0; f < 2; f++) queue_frame(3, SCENE_NATURAL);
+    for (int f = 0; f < 2; f++) queue_frame(2, SCENE_NATURAL);
     power_up_watched(800);
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     drain();
     progress("slow pwr_ack");
 
@@ -1125,7 +1126,7 @@ module nlm_tb;
     // missing acknowledge: the request is withdrawn and BYPASS returns to 1
     board_off_ns = 200.0;
     board_never = 1;
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     power_watch = 1;
     cfg_write(ADDR_CTRL, 32'h0);
     wait_status(ST_PWR_TIMEOUT, 1'b1);
@@ -1133,7 +1134,7 @@ module nlm_tb;
     scoreboard.next_mode = MODE_RAW;
     if (pwr_req !== 1'b0) fail("pwr_req still high after a power-up timeout");
     expect_read(ADDR_CTRL, 32'h1);
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     drain();
     board_never = 0;
     cfg_write(ADDR_STATUS, 32'h1 << ST_PWR_TIMEOUT);
@@ -1148,7 +1149,7 @@ module nlm_tb;
     cfg_write(ADDR_CTRL, 32'h1);
     power_watch = 0;
     scoreboard.next_mode = MODE_RAW;
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     wait_rail("pwr_ack", 1'b1);
     wait_rail("pwr_req", 1'b0);
     wait_status(ST_RAIL_ON, 1'b0);
@@ -1166,14 +1167,14 @@ module nlm_tb;
     #(300.0);
     power_watch = 1;
     cfg_write(ADDR_CTRL, 32'h0);
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     wait_rail("pwr_req", 1'b0);
     wait_rail("pwr_ack", 1'b0);
     wait_rail("pwr_req", 1'b1);
     wait_status(ST_TILES_ON, 1'b1);
     power_watch = 0;
     scoreboard.next_mode = MODE_DENOISE;
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     drain();
     progress("power-down reversed midway");
 
@@ -1183,7 +1184,7 @@ module nlm_tb;
     board_drop_ns = 800.0;
     power_up_watched();
     scoreboard.next_mode = MODE_EITHER;
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     while (board_fault !== 1'b1) @(posedge cfg_clk);
     wait_status(ST_RAIL_ON, 1'b0);
     #(1000.0);
@@ -1195,8 +1196,8 @@ module nlm_tb;
     progress("early-dropped pwr_ack");
 
     // denoising resumes on the next frame's first rows
+    queue_frame(1, SCENE_NATURAL);
     queue_frame(2, SCENE_NATURAL);
-    queue_frame(3, SCENE_NATURAL);
     drain();
     read_status(data);
     progress($sformatf("resumed, STATUS %08h", data));
@@ -1221,16 +1222,16 @@ module nlm_tb;
     expect_read(ADDR_ID, 32'h4E4C4D01);
     reset_done = 1;
     wait_source_empty();
-    set_rows(3);
+    set_rows(2);
     power_up();
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     drain();
     progress("all resets at start");
 
     // core reset alone in mid-traffic
-    queue_frame(3, SCENE_NATURAL);
-    wait_rows(2);
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
+    wait_rows(1);
+    queue_frame(2, SCENE_NATURAL);
     #(0.37);
     core_reset_pulse();
     wait_status(ST_TILES_ON, 1'b1);
@@ -1292,14 +1293,18 @@ module nlm_tb;
     // cfg reset alone while denoising; pwr_ack is still high when it ends
     power_up();
     board_off_ns = 400.0;
-    set_rows(3);
-    queue_frame(3, SCENE_NATURAL);
-    queue_frame(3, SCENE_NATURAL);
-    wait_rows(2);
+    set_rows(2);
+    queue_frame(2, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
+    wait_rows(1);
     cfg_reset_begin();
     #(RESET_NS);
     rst_cfg_n = 1;
+
+    // The register port leaves reset two edges after rst_cfg_n rises, so a read raised after the first edge
+    // sees its acknowledge on the third edge.
     expect_read(ADDR_ID, 32'h4E4C4D01);
+    if (last_ack_edges != 3) fail($sformatf("first read after rst_cfg_n acknowledged after %0d edges", last_ack_edges));
     if (pwr_ack !== 1'b1) fail("board acknowledge fell before the test could see the wait");
     expect_read(ADDR_CTRL, 32'h1);
     expect_read(ADDR_FRAME_ROWS, 240);
@@ -1307,30 +1312,30 @@ module nlm_tb;
     expect_read(ADDR_PWR_TIMEOUT, 1000);
     scoreboard.abort_end();
     source_queue.delete();
-    set_rows(3);
+    set_rows(2);
     power_up();
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     drain();
     progress("cfg reset while denoising");
 
     // cfg reset with the rail already off at its end
     board_off_ns = 10.0;
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     wait_rows(1);
     cfg_reset_pulse();
     expect_read(ADDR_ID, 32'h4E4C4D01);
     source_queue.delete();
-    set_rows(3);
+    set_rows(2);
     power_up();
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     drain();
     progress("cfg reset with the rail off at its end");
 
     // all together in mid-traffic
     board_off_ns = 200.0;
-    queue_frame(3, SCENE_NATURAL);
-    queue_frame(3, SCENE_NATURAL);
-    wait_rows(3);
+    queue_frame(2, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
+    wait_rows(2);
     cfg_reset_begin();
     rst_isp_n = 0;
     rst_core_n = 0;
@@ -1342,9 +1347,9 @@ module nlm_tb;
     expect_read(ADDR_ID, 32'h4E4C4D01);
     scoreboard.abort_end();
     wait_source_empty();
-    set_rows(3);
+    set_rows(2);
     power_up();
-    queue_frame(3, SCENE_NATURAL);
+    queue_frame(2, SCENE_NATURAL);
     drain();
     read_status(data);
     progress($sformatf("all resets in mid-traffic, STATUS %08h", data));
@@ -1469,7 +1474,7 @@ module nlm_tb;
     real first_start;
     real first_length;
     start_up();
-    set_rows(4);
+    set_rows(3);
 
     // refused while the tiles are off
     cfg_write(ADDR_CTRL, 32'h101);
@@ -1482,7 +1487,7 @@ module nlm_tb;
     progress("BIST refused");
 
     power_up();
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL);
     drain();
 
     // a full run
@@ -1515,14 +1520,14 @@ module nlm_tb;
     progress("BIST restarted while busy");
 
     // denoising after BIST
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL);
     drain();
 
     // BIST in mid-output: histograms being sent are completed with zeros
     sink_ready_percent = 30;
-    queue_frame(4, SCENE_NATURAL);
-    queue_frame(4, SCENE_NATURAL);
-    wait_rows(4);
+    queue_frame(3, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL);
+    wait_rows(3);
     repeat (300) @(posedge clk_core);
     scoreboard.abort_begin();
     cfg_write(ADDR_CTRL, 32'h100);
@@ -1532,7 +1537,7 @@ module nlm_tb;
     read_status(data);
     if (scoreboard.zero_completions > 0 && !data[ST_OUT_ABORT]) fail("zero-completed histogram without STATUS.OUT_ABORT");
     sink_ready_percent = 100;
-    queue_frame(4, SCENE_NATURAL);
+    queue_frame(3, SCENE_NATURAL);
     drain();
     progress($sformatf("BIST in mid-output, %0d zero-completed, STATUS %08h", scoreboard.zero_completions, data));
   endtask
@@ -1570,13 +1575,17 @@ module nlm_tb;
     drain();
     progress("core and cfg resets");
 
-    // capture mode, where the rail request is forced on
+    // capture mode, where the rail request is forced on and rst_cfg_n resets the register port directly
     wait_rail("pwr_ack", 1'b0);
+    cfg_write(ADDR_PWR_TIMEOUT, 32'h1234);
     test_mode = 1;
-    repeat (200) @(posedge clk_isp);
+    repeat (100) @(posedge clk_isp);
+    cfg_reset_pulse();
+    repeat (100) @(posedge clk_isp);
     if (pwr_req !== 1'b1) fail("pwr_req low in test_mode");
     test_mode = 0;
     repeat (200) @(posedge clk_isp);
+    expect_read(ADDR_PWR_TIMEOUT, 1000);
     progress("capture mode");
   endtask
 

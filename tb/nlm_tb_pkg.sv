@@ -10,6 +10,9 @@ package nlm_tb_pkg;
 
   typedef bit [63:0] beat_t;
 
+  // Cycles from a tile's row start to the release of the row's first result
+  localparam int RELEASE_CYCLES = 192;
+
   function automatic string mode_name(frame_mode_t mode);
     case (mode)
       MODE_DENOISE: return "denoised";
@@ -111,6 +114,7 @@ package nlm_tb_pkg;
     int unexpected;
     int raw_seen;
     int denoised_seen;
+    longint release_margin;
 
     // workload figures
     bit measure;
@@ -120,6 +124,7 @@ package nlm_tb_pkg;
       next_rows = MAX_ROWS;
       next_shift = 2;
       error_prints = 20;
+      release_margin = -1;
       reset_input();
     endfunction
 
@@ -246,8 +251,24 @@ package nlm_tb_pkg;
       return "all beats equal";
     endfunction
 
+    // A row starts no earlier than the input completes row r + 4, or the frame's last row, and its first
+    // result leaves no earlier than RELEASE_CYCLES after that start.
+    function void check_release(tb_frame frame, int out_row, int out_col, longint first_cycle);
+      int gate_row = out_row + 4;
+      longint margin;
+      if (frame.ended && gate_row > frame.complete_rows - 1) gate_row = frame.complete_rows - 1;
+      margin = first_cycle - frame.row_last_cycle[gate_row] - RELEASE_CYCLES;
+      if (margin < 0) begin
+        fail($sformatf("%s: row %0d column %0d left %0d cycles after row %0d was complete, before the release at %0d",
+                       frame.name(), out_row, out_col, first_cycle - frame.row_last_cycle[gate_row], gate_row,
+                       RELEASE_CYCLES));
+      end
+      if (release_margin < 0 || margin < release_margin) release_margin = margin;
+    endfunction
+
     // An output histogram: find the frame that expects it
-    function void check_output(beat_t beats[4], bit parity, int out_row, int out_col, bit raw, longint cycle);
+    function void check_output(beat_t beats[4], bit parity, int out_row, int out_col, bit raw, longint cycle,
+                               longint first_cycle);
       string first_problem = "";
       checked++;
       if (raw) raw_seen++;
@@ -301,6 +322,7 @@ package nlm_tb_pkg;
                            out_row, out_col, frame.strip_last[strip] / COLUMNS, frame.strip_last[strip] % COLUMNS));
           end
           frame.strip_last[strip] = index;
+          check_release(frame, out_row, out_col, first_cycle);
         end
         if (zero_completed) zero_completions++;
         if (frame.mode == MODE_EITHER) frame.mode = raw ? MODE_RAW : MODE_DENOISE;
