@@ -34,20 +34,28 @@ foreach net_name {VDD VDD_NLM VSS} {
     }
 }
 
-# Put a feed point on every strap of the bump's net that passes under its pad
+# Put feed points along every strap of the bump's net that passes under its pad
+# The pad joins each strap over its whole width, so a strap gets a point every
+# 2 um under the pad and not one point at the pad's centre.
+set point_step_um 2.0
 set points {}
 set missing {}
 foreach bump $bumps {
     lassign $bump site x y net
     set x0 [expr {round(($x - $pad_half_um) * $dbu)}]
     set x1 [expr {round(($x + $pad_half_um) * $dbu)}]
-    set y_dbu [expr {round($y * $dbu)}]
     set found 0
     foreach strap [dict get $straps $net] {
         lassign $strap sx0 sy0 sx1 sy1
-        if {$sx1 < $x0 || $sx0 > $x1 || $y_dbu < $sy0 || $y_dbu > $sy1} continue
-        dict lappend points $net [format {["%s", %.3f, %.3f]} $feed_layer [expr {($sx0 + $sx1) / 2.0 / $dbu}] $y]
-        incr found
+        if {$sx1 < $x0 || $sx0 > $x1} continue
+        set strap_x [expr {($sx0 + $sx1) / 2.0 / $dbu}]
+        for {set offset [expr {-$pad_half_um}]} {$offset <= $pad_half_um} {set offset [expr {$offset + $point_step_um}]} {
+            set point_y [expr {$y + $offset}]
+            set point_dbu [expr {round($point_y * $dbu)}]
+            if {$point_dbu < $sy0 || $point_dbu > $sy1} continue
+            dict lappend points $net [format {["%s", %.3f, %.3f]} $feed_layer $strap_x $point_y]
+            incr found
+        }
     }
     if {!$found} {
         lappend missing $site

@@ -64,7 +64,9 @@ def main():
         for column_index, x in enumerate(columns):
             odd = (row_index + column_index) % 2
             if in_spine:
-                net = "VSS" if odd else "VDD"
+                # VDD takes both ends of the spine row, where the pass-through's first and
+                # last stages draw, and every other site between
+                net = "VDD" if column_index % 2 == 0 or column_index == len(columns) - 1 else "VSS"
             else:
                 net = "VSS" if odd else "VDD_NLM"
             sites.append((f"R{row_index}C{column_index}", x, y, net))

@@ -110,17 +110,21 @@ if {$shift_mode} {
 }
 
 # clk_core ports
+# Flat timing takes the mean clock arrival over the tiles' registers too, which puts the
+# reference of these ports up to 25 ps from the top's own. The layout mode repairs their
+# input hold with 30 ps to spare, so that it holds against either reference.
 set core_clock [at_mean_arrival clk_core]
+set core_input_min [expr {$::nlm_mode eq "layout" ? -30 : 0}]
 set_input_delay {*}$core_clock -max $hist_budget $hist_in
-set_input_delay {*}$core_clock -min 0 $hist_in
+set_input_delay {*}$core_clock -min $core_input_min $hist_in
 set_output_delay {*}$core_clock -max $hist_budget $hist_out
 set_output_delay {*}$core_clock -min 0 $hist_out
 set_input_delay {*}$core_clock -max $out_budget $out_in
-set_input_delay {*}$core_clock -min 0 $out_in
+set_input_delay {*}$core_clock -min $core_input_min $out_in
 set_output_delay {*}$core_clock -max $out_budget $out_out
 set_output_delay {*}$core_clock -min 0 $out_out
 set_input_delay {*}$core_clock -max $scan_budget $core_scan_in
-set_input_delay {*}$core_clock -min 0 $core_scan_in
+set_input_delay {*}$core_clock -min $core_input_min $core_scan_in
 set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 

@@ -11,19 +11,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_NLM
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+# The channels have no M6, so their cells, the clock trunk among them, draw
+# through the M5 stripes alone, which are wide for that reason.
+add_pdn_stripe -grid top -layer M5 -width 0.696 -spacing 0.2 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 
 # M6 straps fill the spine, one of them VDD_NLM to join the tile columns
+# The VDD and VSS straps carry the spine's current along x to bumps 100 um
+# apart, and sign-off reads M6 at 0.38 ohm a square, so they take 41% of M6.
 set m6_pitch 5.4
 set m6_count [expr {int(($spine_y1 - $spine_y0 - 1.0) / $m6_pitch)}]
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
+add_pdn_stripe -grid top -layer M6 -width 1.0 -spacing 0.2 -pitch $m6_pitch \
     -offset [expr {$spine_y0 + 1.0}] -number_of_straps $m6_count -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.544 -pitch $m6_pitch \
     -offset [expr {($spine_y0 + $spine_y1) / 2}] -number_of_straps 1 -nets {VDD_NLM}
 
+# M6 in the channels, cut at the tiles, joins the channel's M5 and M7 stripes
+# every 5.4 um, so that the clock trunk and the cells at the channel mouths
+# are not fed over M5 alone
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.2 -pitch $m6_pitch \
+    -offset 1.0 -number_of_straps [expr {int(($spine_y0 - 2.0) / $m6_pitch)}] -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.2 -pitch $m6_pitch \
+    -offset [expr {$spine_y1 + 1.0}] -number_of_straps [expr {int(($die_height - $spine_y1 - 2.0) / $m6_pitch)}] -nets {VDD VSS}
+
 # M7 straps: VDD_NLM and VSS over the whole height, VDD between them
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD_NLM VSS}
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 4.7 -nets {VDD}
+# VDD has two straps in each 10.8 um, so that a bump's pad covers three.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VDD_NLM}
+add_pdn_stripe -grid top -layer M7 -width 1.0 -pitch 10.8 -offset 7.4 -nets {VSS}
+add_pdn_stripe -grid top -layer M7 -width 1.0 -pitch 5.4 -offset 4.7 -nets {VDD}
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
