@@ -6,7 +6,7 @@ SHELL := /bin/bash
 
 BLOCK     ?= nlm_tile
 BUILD_DIR ?= build
-THREADS   ?= 4
+THREADS   ?= 8
 
 # ASAP7 kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
