@@ -37,6 +37,23 @@ for path in gds_paths:
     layout.read(path)
 print(f"gds: {replaced} cells replaced by their layouts")
 
+# Put each flipped tile back on its DEF place
+# The DEF reader places a block from its LEF view before the GDS fills it,
+# and puts a mirrored tile's origin at the DEF point, so that the tile would
+# hang below its place. Shift every tile instance until its lower-left corner
+# is that point again.
+tile_names = {name for name, path in names_in_gds.items() if "nlm_tile" in path and name == "nlm_tile"}
+moved = 0
+for instance in list(top.each_inst()):
+    if instance.cell.name not in tile_names:
+        continue
+    box = instance.bbox()
+    shift = pya.Vector(instance.trans.disp.x - box.left, instance.trans.disp.y - box.bottom)
+    if shift.x or shift.y:
+        instance.transform(pya.Trans(shift))
+        moved += 1
+print(f"gds: {moved} mirrored tiles shifted onto their places")
+
 # Name the cells that are still empty, such as a tile whose GDS is not built yet
 empty = [cell.name for cell in layout.each_cell()
          if cell.cell_index() != top.cell_index() and cell.is_empty() and cell.name not in names_in_gds]
