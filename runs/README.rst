@@ -230,3 +230,58 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - n/a
      - ``scan_skew_1.rst``
+   * - signoff-top-q1
+     - top, sign-off checks without bench, mutants, DRC and LVS
+     - 12ef61f
+     - sign-off (partial)
+     - slack passed, 84 of 84
+     - 0
+     - slack passed
+     - n/a
+     - n/a
+     - 243,822 die
+     - ``signoff_top_1.rst``
+   * - signoff-top-ir1 to ir3
+     - top, power and static drop after each grid change
+     - 55b12e9
+     - sign-off (power, ir)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 7.44% to 1.54% (VDD)
+     - ``signoff_top_1.rst``
+   * - top-route-4
+     - top, strengthened grid, tile views of tile-route-5
+     - 55b12e9
+     - route, GDS
+     - +32.3
+     - 0
+     - +11.6 (SS), +5.3 (FF)
+     - 1 track
+     - 0
+     - 694.1 x 351.3 um die
+     - ``signoff_top_1.rst``
+   * - flat-3
+     - both levels, flat
+     - 55b12e9
+     - routed, flat timing
+     - +19.2
+     - 0
+     - +5.3
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_top_1.rst``
+   * - signoff-tile-3
+     - tile, whole sign-off with record
+     - 2e575f1
+     - sign-off
+     - +37.2
+     - 0
+     - +8.6
+     - n/a
+     - 0 (drc check passed)
+     - 24,850 die
+     - ``signoff_tile_3.rst``
