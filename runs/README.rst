@@ -285,3 +285,14 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 (drc check passed)
      - 24,850 die
      - ``signoff_tile_3.rst``
+   * - signoff-top-1
+     - top, whole sign-off, stopped before drc ended
+     - 8464030
+     - sign-off (stopped)
+     - -17.9
+     - -17.9
+     - slack passed
+     - n/a
+     - drc not finished
+     - 243,822 die
+     - ``signoff_top_2.rst``
