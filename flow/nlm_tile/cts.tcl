@@ -57,7 +57,10 @@ foreach net [$block getNets] {
     }
 }
 
-# Hang each SRAM on the nearest leaf buffer of its own tree
+# Hang each SRAM on the nearest leaf buffer of its own tree that holds no
+# other SRAM. A bank's clock pin loads a leaf like several registers, and two
+# banks on one leaf took its clock-pin slew to 68 ps at the typical corner.
+set used_leaves {}
 foreach pair $sram_pins {
     lassign $pair iterm root
     if {![dict exists $leaves $root]} {
@@ -70,6 +73,9 @@ foreach pair $sram_pins {
     set best_distance 0
     foreach leaf [dict get $leaves $root] {
         lassign $leaf net location
+        if {[$net getName] in $used_leaves} {
+            continue
+        }
         lassign $location x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -77,6 +83,10 @@ foreach pair $sram_pins {
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "no free leaf buffer of the tree of $root for [[$iterm getInst] getName]"
+    }
+    lappend used_leaves [$best getName]
     $iterm connect $best
     puts [format "\[stage\] %s clock on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
         [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]

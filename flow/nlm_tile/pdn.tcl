@@ -11,11 +11,14 @@ set_voltage_domain -name CORE -power $settings(power_net) -ground $settings(grou
 # at the edges as the tile's supply pins. At 24 rows (6.48 um) a rail
 # segment carries a few microamperes, and each M5 strap under one M6 pitch
 # about a quarter of a milliampere, well inside the 0.8% drop limit.
+# The M6 pins also carry the tile's current sideways to the top's M7 straps
+# that lie under a bump, up to 25 um away, so they are as wide as M6 allows
+# (0.544 um) and come every 3.24 um for each net: a third of M6.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 6.48 -offset 0.300
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -spacing 0.096 -pitch 3.24 -offset 0.513
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
