@@ -3,7 +3,7 @@
 set pad_half_um 8.0
 set feed_layer M7
 
-read_db $::env(BUILD_DIR)/nlm_top/route/nlm_top.odb
+read_db $::env(BUILD_DIR)/nlm_top/eco/nlm_top.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set layer [[ord::get_db_tech] findLayer $feed_layer]

@@ -126,8 +126,8 @@ def main():
     tile_settings = Path("flow/nlm_tile/settings.tcl")
     tile_place_def = build / "nlm_tile/place/nlm_tile.def"
     tile_lef = build / "nlm_tile/abstract/nlm_tile.lef"
-    top_def = Path(args.top_def) if args.top_def else build / "nlm_top/route/nlm_top.def"
-    netlists = {"nlm_tile": build / "nlm_tile/eco/nlm_tile.v", "nlm_top": build / "nlm_top/route/nlm_top.v"}
+    top_def = Path(args.top_def) if args.top_def else build / "nlm_top/eco/nlm_top.def"
+    netlists = {"nlm_tile": build / "nlm_tile/eco/nlm_tile.v", "nlm_top": build / "nlm_top/eco/nlm_top.v"}
     chains = {"nlm_tile": (build / "nlm_tile/place/scan_chains.tsv", "chain"),
               "nlm_top": (build / "nlm_top/place/scan_chains.tsv", "chain")}
     flat = build / "own/flat"

@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/nlm_top/synth/nlm_top.v"
-def = "build/nlm_top/route/nlm_top.def"
+def = "build/nlm_top/eco/nlm_top.def"
 gds = "build/nlm_top/final/nlm_top.gds"
 
 # Modes

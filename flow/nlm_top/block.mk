@@ -25,7 +25,7 @@ NLM_TOP_LAYOUT_SDC := constraints/nlm_top/layout.sdc
 # The reset synchronizers clear asynchronously, so the top needs the one such flop of the kit
 NLM_TOP_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
 
-.PHONY: nlm_top-synth nlm_top-floorplan nlm_top-place nlm_top-cts nlm_top-grt nlm_top-route nlm_top-gds nlm_top-bumps \
+.PHONY: nlm_top-synth nlm_top-floorplan nlm_top-place nlm_top-cts nlm_top-grt nlm_top-route nlm_top-eco nlm_top-gds nlm_top-bumps \
 	nlm_top-power-sources nlm_top-power-sources-check nlm_top-picture nlm_top-route-picture nlm_top-check-floorplan nlm_top-check-route-floorplan \
 	nlm_top-check-floorplan-case nlm_top-scan-shift nlm_top-scan-shift-case
 
@@ -35,11 +35,12 @@ nlm_top-place: $(NLM_TOP_OUT)/place/nlm_top.odb
 nlm_top-cts: $(NLM_TOP_OUT)/cts/nlm_top.odb
 nlm_top-grt: $(NLM_TOP_OUT)/grt/nlm_top.odb
 nlm_top-route: $(NLM_TOP_OUT)/route/nlm_top.odb
+nlm_top-eco: $(NLM_TOP_OUT)/eco/nlm_top.odb
 nlm_top-gds: $(NLM_TOP_OUT)/final/nlm_top.gds
 nlm_top-bumps: power/nlm_top_bumps.csv
-nlm_top-power-sources: $(NLM_TOP_OUT)/route/power_sources.toml
+nlm_top-power-sources: $(NLM_TOP_OUT)/eco/power_sources.toml
 nlm_top-picture: $(NLM_TOP_OUT)/place/nlm_top.png
-nlm_top-route-picture: $(NLM_TOP_OUT)/route/nlm_top.png
+nlm_top-route-picture: $(NLM_TOP_OUT)/eco/nlm_top.png
 
 # Synthesis at the slow corner, tiles as black boxes
 $(NLM_TOP_OUT)/synth/nlm_top.v: $(NLM_TOP_RTL) $(NLM_TOP_SDCS) $(NLM_TOP_TILE_LIB) tools/synth.tcl
@@ -81,15 +82,22 @@ $(NLM_TOP_OUT)/grt/nlm_top.odb: $(NLM_TOP_OUT)/cts/nlm_top.odb flow/nlm_top/grt.
 	$(call run_layout,flow/nlm_top/grt.tcl,$(@D)/grt.log)
 
 # Detailed routing, fill, and timing on extracted wires
-$(NLM_TOP_OUT)/route/nlm_top.odb: $(NLM_TOP_OUT)/grt/nlm_top.odb flow/nlm_top/route.tcl
+$(NLM_TOP_OUT)/route/nlm_top.odb: $(NLM_TOP_OUT)/grt/nlm_top.odb flow/nlm_top/route.tcl flow/nlm_top/report_routed.tcl
 	@mkdir -p $(@D)
 	BLOCK=nlm_top SDC_FILE=$(NLM_TOP_LAYOUT_SDC) $(NLM_TOP_VIEWS) $(NLM_TOP_CORNERS) \
 	$(call run_layout,flow/nlm_top/route.tcl,$(@D)/route.log)
 
-# Layout with the cells' and the tiles' own GDS
-$(NLM_TOP_OUT)/final/nlm_top.gds: $(NLM_TOP_OUT)/route/nlm_top.odb flow/nlm_top/gds.py $(wildcard $(NLM_TOP_TILE_GDS))
+# Repair of the routed top on its extracted wires
+$(NLM_TOP_OUT)/eco/nlm_top.odb: $(NLM_TOP_OUT)/route/nlm_top.odb flow/nlm_top/eco.tcl flow/nlm_top/report_routed.tcl \
+		flow/nlm_top/channel_logic.tcl
 	@mkdir -p $(@D)
-	klayout -zz -r flow/nlm_top/gds.py -rd def=$(NLM_TOP_OUT)/route/nlm_top.def -rd out=$@ \
+	BLOCK=nlm_top SDC_FILE=$(NLM_TOP_LAYOUT_SDC) $(NLM_TOP_VIEWS) $(NLM_TOP_CORNERS) \
+	$(call run_layout,flow/nlm_top/eco.tcl,$(@D)/eco.log)
+
+# Layout with the cells' and the tiles' own GDS
+$(NLM_TOP_OUT)/final/nlm_top.gds: $(NLM_TOP_OUT)/eco/nlm_top.odb flow/nlm_top/gds.py $(wildcard $(NLM_TOP_TILE_GDS))
+	@mkdir -p $(@D)
+	klayout -zz -r flow/nlm_top/gds.py -rd def=$(NLM_TOP_OUT)/eco/nlm_top.def -rd out=$@ \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(NLM_TOP_TILE_LEF)" \
 		-rd gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(wildcard $(NLM_TOP_TILE_GDS))" \
 		> $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
@@ -100,12 +108,12 @@ power/nlm_top_bumps.csv: $(NLM_TOP_OUT)/floorplan/nlm_top.odb power/make_bumps.p
 	python3 power/make_bumps.py --def $(NLM_TOP_OUT)/floorplan/nlm_top.def --lef $(NLM_TOP_TILE_LEF) --out $@
 
 # Feed points of the IR check, one on each strap under each bump
-$(NLM_TOP_OUT)/route/power_sources.toml: $(NLM_TOP_OUT)/route/nlm_top.odb power/nlm_top_bumps.csv power/bump_sources.tcl
+$(NLM_TOP_OUT)/eco/power_sources.toml: $(NLM_TOP_OUT)/eco/nlm_top.odb power/nlm_top_bumps.csv power/bump_sources.tcl
 	BLOCK=nlm_top BUMPS=power/nlm_top_bumps.csv SOURCES=$@ $(NLM_TOP_VIEWS) \
 	$(call run_layout,power/bump_sources.tcl,$(@D)/power_sources.log)
 
 # The committed feed points must be those of the layout just built
-nlm_top-power-sources-check: $(NLM_TOP_OUT)/route/power_sources.toml
+nlm_top-power-sources-check: $(NLM_TOP_OUT)/eco/power_sources.toml
 	@cmp -s $< signoff/nlm_top_sources.toml || \
 		(echo "power sources: signoff/nlm_top_sources.toml differs from $<, copy it after checking the grid"; exit 1)
 	@echo "power sources: signoff/nlm_top_sources.toml matches the routed top"
@@ -122,9 +130,9 @@ nlm_top-check-floorplan: $(NLM_TOP_OUT)/place/nlm_top.odb
 	$(call run_check,scripts/check_top_floorplan.tcl,$(NLM_TOP_OUT)/place/check_top_floorplan.log)
 
 # The same check on the routed top, fillers and all
-nlm_top-check-route-floorplan: $(NLM_TOP_OUT)/route/nlm_top.odb
-	BLOCK=nlm_top STAGE=route $(NLM_TOP_VIEWS) \
-	$(call run_check,scripts/check_top_floorplan.tcl,$(NLM_TOP_OUT)/route/check_top_floorplan.log)
+nlm_top-check-route-floorplan: $(NLM_TOP_OUT)/eco/nlm_top.odb
+	BLOCK=nlm_top STAGE=eco $(NLM_TOP_VIEWS) \
+	$(call run_check,scripts/check_top_floorplan.tcl,$(NLM_TOP_OUT)/eco/check_top_floorplan.log)
 
 # The same check must refuse a known bad floorplan
 NLM_TOP_BAD_CASE := tests/cases/nlm_top_floorplan_bad
@@ -140,10 +148,10 @@ nlm_top-check-floorplan-case:
 # Scan shift of the routed top, with the final tile netlist in all eight tiles
 NLM_TOP_SCAN_TILE   := $(BUILD_DIR)/nlm_tile/eco/nlm_tile.v
 NLM_TOP_SCAN_CHAINS := --chains $(NLM_TOP_OUT)/place/scan_chains.tsv --chains $(BUILD_DIR)/nlm_tile/place/scan_chains.tsv
-NLM_TOP_SCAN_OUT    := $(NLM_TOP_OUT)/scan_shift/route
-nlm_top-scan-shift: $(NLM_TOP_OUT)/route/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
+NLM_TOP_SCAN_OUT    := $(NLM_TOP_OUT)/scan_shift/eco
+nlm_top-scan-shift: $(NLM_TOP_OUT)/eco/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
 	@mkdir -p $(NLM_TOP_SCAN_OUT)
-	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_OUT)/route/nlm_top.v --netlist $(NLM_TOP_SCAN_TILE) \
+	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_OUT)/eco/nlm_top.v --netlist $(NLM_TOP_SCAN_TILE) \
 		$(NLM_TOP_SCAN_CHAINS) --drop-pinless --bench scripts/top_scan_shift_tb.sv --out $(NLM_TOP_SCAN_OUT)
 	$(call run_sim,$(NLM_TOP_SCAN_OUT)/files.f,top_scan_shift_tb,$(NLM_TOP_SCAN_OUT)/sim.log)
 
@@ -153,7 +161,7 @@ nlm_top-scan-shift: $(NLM_TOP_OUT)/route/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/n
 NLM_TOP_SCAN_CASE := tests/cases/top_scan_chain_broken
 define nlm_top_scan_case
 	@mkdir -p $(NLM_TOP_OUT)/scan_shift/$(1)
-	python3 $(NLM_TOP_SCAN_CASE)/break_netlist.py --fault $(1) --netlist $(NLM_TOP_OUT)/route/nlm_top.v \
+	python3 $(NLM_TOP_SCAN_CASE)/break_netlist.py --fault $(1) --netlist $(NLM_TOP_OUT)/eco/nlm_top.v \
 		--chains $(NLM_TOP_OUT)/place/scan_chains.tsv --out $(NLM_TOP_OUT)/scan_shift/$(1)/input/nlm_top.v
 	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_OUT)/scan_shift/$(1)/input/nlm_top.v \
 		--netlist $(NLM_TOP_SCAN_TILE) $(NLM_TOP_SCAN_CHAINS) --drop-pinless --bench scripts/top_scan_shift_tb.sv \
@@ -168,6 +176,6 @@ define nlm_top_scan_case
 endef
 
 # A flop of chain scan_in[9] bypassed, and pwr_req left to its register alone
-nlm_top-scan-shift-case: $(NLM_TOP_OUT)/route/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
+nlm_top-scan-shift-case: $(NLM_TOP_OUT)/eco/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
 	$(call nlm_top_scan_case,chain,FAIL. [1-9][0-9]* of [0-9]* scan bits wrong on 1 outputs)
 	$(call nlm_top_scan_case,pwr_req,FAIL. 0 of [0-9]* scan bits wrong on 0 outputs. [1-9][0-9]* of [0-9]* pwr_req)

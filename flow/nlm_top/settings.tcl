@@ -9,6 +9,13 @@ set settings(edge_x_um) 7.0
 set settings(edge_y_um) 5.0
 set settings(channel_max_um) 12.0
 
+# Power grid: x of the first M7 VDD_NLM strap. The M7 straps repeat every
+# 2.7 um, and their phase against the tiles and the bumps moves the drop:
+# drop runs on the floorplan at phases of 0.65 to 2.45 um read 1.08 to 1.63%
+# on VDD_NLM and 0.84 to 1.20% on VSS, and 0.9 to 1.1 um gave the least on
+# both (runs/top_grid_1.rst).
+set settings(m7_offset_um) 1.0
+
 # Tile x positions on a common multiple of the site (0.054) and the M5 pitch (0.048)
 set settings(tile_x_grid_um) 0.432
 
