@@ -451,7 +451,9 @@ each flop at its scan twin's area:
 With the width about the height plus 15 um, the core is 164.2 x 149.3 um and
 the die 165.2 x 150.4 um.
 The tile routes on M1 to M6. Its grid ends in M6 straps of VDD_NLM and VSS,
-which are its supply pins.
+which are its supply pins: 0.544 um wide and 3.24 um apart for each net, so
+that they carry the tile's current sideways to the top's M7 straps under
+the bumps.
 
 Top
 ~~~
@@ -479,7 +481,12 @@ With tiles of 165.2 x 150.4 um, four across with channels of 5 to 8 um give
 a die 694.1 um wide, and two rows with the spine and two edge channels give
 351.3 um, an aspect of 1.98. Over the tiles the top routes on M7 alone. The top's M6
 and M7 straps carry VDD in the spine, and its M7 straps carry VDD_NLM and
-VSS over the tiles, joined to each tile's M6 pins. The bumps are a 50 um
+VSS over the tiles, joined to each tile's M6 pins. Every M6 and M7 strap
+is 0.544 um, the widest that the layers allow. M7 repeats VDD_NLM, VSS and
+VDD every 2.7 um; VDD stops at the tiles, which leaves M7 tracks for the
+routes that cross a tile, and VDD_NLM and VSS stop at the channels between
+tiles and their mouths in the spine, which carry the routes from the south
+and north ports. The bumps are a 50 um
 array whose sites are VDD, VDD_NLM or VSS: VDD_NLM and VSS over the tile
 rows, VDD and VSS over the spine.
 

@@ -1,0 +1,57 @@
+Tile sign-off with wide M6 pins and one bank a clock leaf
+=========================================================
+
+Run signoff-tile-4 is a whole ``signoff run signoff/nlm_tile.toml --record
+-j 8`` on the tile of tile-route-6 (commit acbab0e: M6 supply pins of
+0.544 um every 3.24 um for each net, and each SRAM's clock pin on a leaf of
+its own). It took 44.4 minutes and wrote the figures of ``runs/signoff.csv``.
+
+Every check passed but ``clocks``, whose three failing items were the
+pending rows of signoff-tile-3's clock-pin slew, which no longer fail::
+
+    FAIL  clocks       15 of 18 items passed, 1315 s
+            fail pending/slew/func/TT: nothing fails under the pending row nlm_tile:clocks:slew/func/TT: remove the row
+            fail pending/slew/capture/TT: nothing fails under the pending row nlm_tile:clocks:slew/capture/TT: remove the row
+            fail pending/slew/shift/TT: nothing fails under the pending row nlm_tile:clocks:slew/shift/TT: remove the row
+    SIGNOFF FAIL nlm_tile (not signed off): 27 passed; failed: clocks
+
+The three rows were removed from ``signoff/pending``; a whole run without
+them has not been made in this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-tile-3
+     - signoff-tile-4
+   * - setup slack, func at SS (ps)
+     - +37.2
+     - +38.7
+   * - hold slack, func at FF (ps)
+     - +8.6
+     - +9.0
+   * - worst clock-pin slew (ps, at most 60 at TT)
+     - 68.4
+     - 57.4
+   * - static drop (at most 0.8%)
+     - 0.46%
+     - 0.33%
+   * - power at the workload (mW)
+     - 32.1
+     - 32.1
+   * - mutants caught, all and control
+     - 90.0%, 90.0%
+     - 90.0%, 90.0%
+   * - line and branch coverage
+     - 99.0%
+     - 99.3%, 99.5%
+   * - placed cells, utilization
+     - n/a
+     - 46,318, 54.9%
+   * - router and DRC violations
+     - 0, 0
+     - 0, 0 (25,834 markers in the stock rules)
+
+The synthesized netlist counts 42,210 cells in this run; the earlier figure
+of 42,316 in ``signoff/pending`` came from the netlist before the RTL
+freeze.
