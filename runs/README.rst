@@ -296,3 +296,102 @@ used; a run on work that was committed later names the commit that holds it.
      - drc not finished
      - 243,822 die
      - ``signoff_top_2.rst``
+   * - top-grid-1
+     - top, drop runs of candidate grids on the floorplan
+     - 9052606
+     - floorplan, static drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - VDD_NLM 9.03% to 1.09%, VSS 0.84% (tiles' current)
+     - ``top_grid_1.rst``
+   * - tile-route-6
+     - tile, M6 pins 0.544 um every 3.24 um, one bank a clock leaf
+     - acbab0e
+     - route, ECO, views
+     - +30.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 24,850 die
+     - ``signoff_tile_4.rst``
+   * - signoff-tile-4
+     - tile, whole sign-off with record
+     - acbab0e
+     - sign-off
+     - +38.7
+     - 0
+     - +9.0
+     - n/a
+     - 0 (drc check passed)
+     - 24,850 die
+     - ``signoff_tile_4.rst``
+   * - top-route-5
+     - top, rebuilt grid, routed repair stage, views of tile-route-6
+     - 9052606
+     - route, ECO, GDS
+     - +2.2
+     - 0
+     - +14.4 (SS), +6.5 (FF)
+     - 2 tracks, resolved
+     - 0
+     - 694.1 x 351.3 um die
+     - ``signoff_top_3.rst``
+   * - signoff-top-s1
+     - top, slack and electrical of top-route-5
+     - 9052606
+     - sign-off (slack, electrical)
+     - +15.5
+     - 0
+     - +6.4
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_top_3.rst``
+   * - flat-4
+     - both levels, flat, top-route-5 and tile-route-6
+     - 9052606
+     - routed, flat timing
+     - +5.7
+     - 0
+     - +6.5
+     - n/a
+     - n/a
+     - n/a
+     - ``signoff_top_3.rst``
+   * - signoff-top-3
+     - top, whole sign-off with record
+     - 02f086b
+     - sign-off
+     - +15.5
+     - 0
+     - +6.4
+     - n/a
+     - 10 markers of M4.S.2 (tile layout)
+     - 243,822 die
+     - ``signoff_top_3.rst``
+   * - signoff-tile-5
+     - tile, whole sign-off with record, SIGNOFF PASS
+     - 02f086b
+     - sign-off
+     - +38.7
+     - 0
+     - +9.0
+     - n/a
+     - 0 (drc check passed, 55 of 272 windows)
+     - 24,850 die
+     - ``signoff_tile_4.rst``
+   * - targets-4
+     - both levels, ``make check-targets`` on top-route-5 and tile-route-6
+     - 02f086b
+     - target check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15 of 16 targets met; top drop 1.92% missed
+     - ``signoff_top_3.rst``

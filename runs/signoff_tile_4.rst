@@ -55,3 +55,17 @@ them has not been made in this record.
 The synthesized netlist counts 42,210 cells in this run; the earlier figure
 of 42,316 in ``signoff/pending`` came from the netlist before the RTL
 freeze.
+
+Run signoff-tile-5
+------------------
+
+Run signoff-tile-5 is the same whole run (``--record -j 8``) on the same
+tile at commit 02f086b, without the three stale rows. It took 42.7 minutes
+and ended ``SIGNOFF PASS nlm_tile: 28 passed``, with the same figures as
+signoff-tile-4.
+
+One fault of the tile's layout is known that this run does not show: the
+top's drc (run signoff-top-3, ``runs/signoff_top_3.rst``) found an M4
+spacing of 33 nm (M4.S.2, 40 nm) at tile coordinates (72.3, 126.6) um in
+two tile copies. The tile's drc draws 55 of its 272 windows and did not
+draw that one. It is listed in ``signoff/pending``.
