@@ -47,10 +47,26 @@ def main():
     spine_centre = (spine_y0 + spine_y1) / 2
     print(f"make_bumps: die {die_x1 - die_x0:.1f} x {die_y1 - die_y0:.1f} um, spine {spine_y0:.2f} to {spine_y1:.2f} um")
 
-    # Centre the columns on the die and put one row on the middle of the spine
-    column_count = int((die_x1 - die_x0 - 2 * EDGE_UM) // PITCH_UM) + 1
-    first_x = (die_x0 + die_x1) / 2 - PITCH_UM * (column_count - 1) / 2
-    columns = [first_x + PITCH_UM * index for index in range(column_count)]
+    # Put a column as near every tile's middle as the pitch allows, and one row
+    # on the middle of the spine. The drop analysis draws a tile's current at
+    # the middle of each of its supply pins, which then carry it sideways to
+    # the straps under the nearest column: with the columns centred on the
+    # die, the tile whose middle lay 18 um from a column read 12.1 mV of drop,
+    # and the one 11 um away 5.7 mV. Of the phases in steps of 0.1 um, the one
+    # with the least worst distance wins, the one nearest the die's centre on
+    # a tie.
+    tile_width, _ = read_tile_height(args.lef, args.tile)
+    middles = sorted({round(t[1] + tile_width / 2, 3) for t in tiles})
+    def worst(phase):
+        return max(min(abs((m - phase) - PITCH_UM * round((m - phase) / PITCH_UM)), PITCH_UM) for m in middles)
+    centred = ((die_x0 + die_x1) / 2) % PITCH_UM
+    phases = [index / 10 for index in range(int(PITCH_UM * 10))]
+    phase = min(phases, key=lambda p: (round(worst(p), 3), abs(p - centred)))
+    first_x = die_x0 + EDGE_UM + (phase - die_x0 - EDGE_UM) % PITCH_UM
+    columns = []
+    while first_x + PITCH_UM * len(columns) <= die_x1 - EDGE_UM:
+        columns.append(first_x + PITCH_UM * len(columns))
+    print(f"make_bumps: column phase {phase:.1f} um, every tile's middle within {worst(phase):.1f} um of a column")
     rows = []
     y = spine_centre - PITCH_UM * int((spine_centre - die_y0 - EDGE_UM) // PITCH_UM)
     while y <= die_y1 - EDGE_UM:

@@ -395,3 +395,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - 15 of 16 targets met; top drop 1.92% missed
      - ``signoff_top_3.rst``
+   * - signoff-top-ir4
+     - top, power and drop with bump columns from the tiles' middles
+     - commit that adds this row
+     - sign-off (power, ir)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - VDD 1.23%, VDD_NLM 1.52%, VSS not ended
+     - ``signoff_top_3.rst``

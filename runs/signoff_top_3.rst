@@ -107,3 +107,13 @@ deck rules that the router does not know.
 
 **levels.** The tile's report said FAIL because of its three stale pending
 rows, which were removed after signoff-tile-4.
+
+Bump columns from the tiles' middles
+------------------------------------
+
+``power/make_bumps.py`` now places the columns so that every tile's middle
+lies within 14.3 um of one (13 columns, phase 47.2 um), and the feed points
+follow. Run signoff-top-ir4 (``--only power,ir -j 12`` on the same layout)
+read VDD 1.23% and VDD_NLM 1.52%, both within 1.6%; its VSS analysis had not
+ended when this record was written. The replay of sign-off's analysis
+above read 1.74% on VSS, which stays listed in ``signoff/pending``.
