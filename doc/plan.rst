@@ -408,9 +408,12 @@ clear. ``test_mode`` and ``scan_en`` reach the tiles straight from their pins,
 which are 0 outside test. The power sequence is in the interface page.
 
 The static drop limit is 3% of each rail at 1.25 times the peak load. It is
-shared between the levels, since their drops add: 1.0% in the tile and 2.0%
-in the top. Sign-off runs at the peak workload itself, and static drop scales
-with current, so the tile is held to 0.8% and the top to 1.6%.
+shared between the levels, since their drops add: 0.5% in the tile and 2.5%
+in the top. The top takes the larger share because it carries every tile's
+current sideways to the bump columns, over up to half a column pitch, while
+a tile spreads its own current over its 150 um grid. Sign-off runs at the
+peak workload itself, and static drop scales with current, so the tile is
+held to 0.4% and the top to 2.0%.
 
 Each SRAM's Liberty gives about 2.8 mW with a running clock. The specified
 load is 4.0 mW for a 256x128 and 1.5 mW for a 256x32, so sign-off adds

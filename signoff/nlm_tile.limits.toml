@@ -20,10 +20,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# Static drop at 1.25 times peak load is held to 1.0% in the tile.
-# Drop scales with current, so at the peak workload the bar is 1.0 / 1.25.
+# Static drop: 3% of each rail at 1.25 times peak load, shared as 0.5% in the tile
+# and 2.5% in the top, since the drops add. The top carries every tile's current
+# laterally to the bump columns, while the tile's grid spreads its own current
+# within 150 um. Drop scales with current, so at the peak workload the tile's bar
+# is 0.5 / 1.25.
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
@@ -40,3 +43,8 @@ macro_mw = { fakeram_256x128 = 1.2 }
 [[goal]]
 figure = "bench_tile_cycles_per_histogram"
 max = 32.0
+
+# outline at 53% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 25000.0

@@ -84,10 +84,11 @@ modes = ["func", "bypass", "capture"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Static drop at 1.25 times peak load is held to 2.0% in the top.
-# Drop scales with current, so at the peak workload the bar is 2.0 / 1.25.
+# Static drop: 3% of each rail at 1.25 times peak load, shared as 0.5% in the tile
+# and 2.5% in the top, since the drops add. Drop scales with current, so at the
+# peak workload the top's bar is 2.5 / 1.25.
 [limits]
-ir_drop_pct = 1.6
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -105,3 +106,8 @@ max = 32.0
 [[goal]]
 figure = "bench_burst_cycles_per_histogram"
 max = 4.0
+
+# outline: eight tiles beside the spine at about 2:1, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 245000.0
