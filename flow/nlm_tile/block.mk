@@ -17,7 +17,7 @@ NLM_TILE_EMPTY := $(MACROS)
 .PHONY: nlm_tile-synth nlm_tile-floorplan nlm_tile-place nlm_tile-picture nlm_tile-check-floorplan \
         nlm_tile-cts nlm_tile-route nlm_tile-gds nlm_tile-abstract nlm_tile-eco nlm_tile-all \
         nlm_tile-scan-shift nlm_tile-scan-shift-case nlm_tile-equiv nlm_tile-equiv-synth nlm_tile-equiv-scan \
-        nlm_tile-equiv-case
+        nlm_tile-equiv-case nlm_tile-line-ends-case
 
 nlm_tile-synth: $(NLM_TILE_OUT)/synth/nlm_tile.v
 nlm_tile-floorplan: $(NLM_TILE_OUT)/floorplan/nlm_tile.odb
@@ -42,7 +42,8 @@ $(NLM_TILE_OUT)/synth/nlm_tile.v: $(NLM_TILE_RTL) $(NLM_TILE_SDC) tools/synth.tc
 
 # Floorplan, power grid and scan flops
 $(NLM_TILE_OUT)/floorplan/nlm_tile.odb: $(NLM_TILE_OUT)/synth/nlm_tile.v $(NLM_TILE_SDC) $(NLM_TILE_SETUP) \
-		flow/common/read_netlist.tcl flow/common/scan_swap.tcl flow/common/pin_side.tcl flow/nlm_tile/floorplan.tcl flow/nlm_tile/pdn.tcl
+		flow/common/read_netlist.tcl flow/common/scan_swap.tcl flow/common/pin_side.tcl flow/nlm_tile/floorplan.tcl flow/nlm_tile/pdn.tcl \
+		flow/common/line_ends.tcl
 	@mkdir -p $(@D)
 	BLOCK=nlm_tile SDC_FILE=$(NLM_TILE_SDC) $(call run_layout,flow/nlm_tile/floorplan.tcl,$(@D)/floorplan.log)
 
@@ -73,7 +74,8 @@ $(NLM_TILE_OUT)/route/nlm_tile.odb: $(NLM_TILE_OUT)/cts/nlm_tile.odb $(NLM_TILE_
 	BLOCK=nlm_tile SDC_FILE=$(NLM_TILE_SDC) $(call run_layout,flow/nlm_tile/route.tcl,$(@D)/route.log)
 
 # Repair of what the routed layout still misses
-$(NLM_TILE_OUT)/eco/nlm_tile.odb: $(NLM_TILE_OUT)/route/nlm_tile.odb $(NLM_TILE_SDC) $(NLM_TILE_CORNERS) flow/nlm_tile/eco.tcl
+$(NLM_TILE_OUT)/eco/nlm_tile.odb: $(NLM_TILE_OUT)/route/nlm_tile.odb $(NLM_TILE_SDC) $(NLM_TILE_CORNERS) flow/nlm_tile/eco.tcl \
+		flow/common/line_ends.tcl
 	@mkdir -p $(@D)
 	BLOCK=nlm_tile SDC_FILE=$(NLM_TILE_SDC) $(call run_layout,flow/nlm_tile/eco.tcl,$(@D)/eco.log)
 
@@ -116,6 +118,18 @@ nlm_tile-scan-shift-case: $(NLM_TILE_OUT)/place/nlm_tile.odb
 		echo "scan shift passed the broken chain"; exit 1; \
 	else \
 		echo "scan shift: broken chain refused"; \
+	fi
+
+# The line-end check of the repair stage must refuse a supply pad planted
+# 33 nm from a bank pin's wire end
+NLM_TILE_LINE_END_CASE_OUT := $(NLM_TILE_OUT)/eco/line_end_case
+nlm_tile-line-ends-case: $(NLM_TILE_OUT)/eco/nlm_tile.odb
+	@mkdir -p $(NLM_TILE_LINE_END_CASE_OUT)
+	@if (export BLOCK=nlm_tile; \
+		$(call run_timing,tests/cases/line_end_pad/plant_pad.tcl,$(NLM_TILE_LINE_END_CASE_OUT)/plant_pad.log,case:|M4 line end)); then \
+		echo "line-end check passed the planted pad"; exit 1; \
+	else \
+		echo "line-end check: planted pad refused"; \
 	fi
 
 # Equivalence with the RTL: the synthesized netlist, and the placed one with

@@ -101,6 +101,13 @@ if {$before_setup >= 0 && $before_hold >= 0 && $limits_before == 0} {
     check_placement
 }
 
+# Check the M4 line ends against the supply pads
+source flow/common/line_ends.tcl
+set faults [m4_line_end_faults]
+set removed [remove_facing_pads $faults]
+set remaining [check_m4_line_ends]
+puts "\[stage\] eco: [llength $faults] M4 line ends faced a supply pad, $removed pads removed, $remaining remain"
+
 # Save the stage before extraction
 write_db $out/nlm_tile.odb
 write_def $out/nlm_tile.def
@@ -123,4 +130,5 @@ if {[file exists $out/drc.rpt]} {
 }
 set summary [open $out/summary.txt a]
 puts $summary "router_violations $violations"
+puts $summary "m4_line_end_faults [llength $faults]"
 close $summary

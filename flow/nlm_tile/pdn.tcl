@@ -30,3 +30,11 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -default \
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+
+# Remove the bank vias at the banks' side edges
+# The GDS draws no bank pins, so the deck sees a via pad on a supply bar near
+# a side edge face the end of the signal wire on the pin beside it, 33 nm
+# away, and wants 40 nm (M4.S.2). The router judges by the bar and keeps
+# 24 nm. Pads stay 64 nm from the edge, the pin's 24 nm and the spacing.
+source flow/common/line_ends.tcl
+puts "\[stage\] pdn: [remove_bank_edge_vias 0.064] bank vias removed at the side edges"
