@@ -101,13 +101,9 @@ nlm_tile-check-floorplan-case: $(BUILD_DIR)/nlm_tile/place/nlm_tile.odb
 test: unit fourstate fourstate-cases nlm_top-check-floorplan-case
 	@echo "test: unit benches, four-state benches and their bad cases, top floorplan check case passed"
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks
+# Every level from a clean checkout to GDS, sign-off of each, and the own
+# scripts on the final layouts. Every part runs, and the summary lands in
+# build/signoff_all/summary.txt.
 .PHONY: signoff
 signoff:
-	$(MAKE) BLOCK=nlm_tile nlm_tile-all
-	$(MAKE) BLOCK=nlm_top nlm_top-gds nlm_top-route-picture nlm_top-power-sources-check
-	signoff run signoff/nlm_tile.toml
-	signoff run signoff/nlm_top.toml
-	$(MAKE) test
-	$(MAKE) BLOCK=nlm_tile nlm_tile-scan-shift NLM_TILE_SCAN_STAGE=eco
-	$(MAKE) BLOCK=nlm_top nlm_top-scan-shift nlm_top-scan-shift-case
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) scripts/signoff_all.sh
