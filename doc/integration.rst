@@ -1,68 +1,679 @@
-Integration notes
-=================
+Ranomafana-NLM integration
+==========================
 
-This page is for the chip team that places ``nlm_top`` on the logic die. The
-ports, registers and transfer rules are in the interface page, and the
-function and floorplan are in the plan.
+``nlm_top`` is a hardened ASAP7 block that denoises the timing histograms of
+the stacked SPAD sensor at 1.0 GHz. It holds eight copies of the hardened
+tile ``nlm_tile``, each with six SRAMs, on the switched rail VDD_NLM. The
+rest of the top, with the pass-through, the register port and the power
+controller, is on the always-on VDD. You place and connect the block from its
+hand-off views. The ports, registers and transfer rules are in the interface
+page, and the function and floorplan are in the plan.
+
+.. image:: images/nlm_top.png
+   :width: 600
+
+Outline
+-------
+
+Top
+~~~
+
+The top is a block of 694.116 x 351.270 um, with its core equal to its die.
+It is drawn in its own orientation (R0) with the origin at the lower left
+corner, and every coordinate on this page is in that frame. The tiles stand
+in two rows of four beside an east-west spine, which runs from y = 155.52 to
+195.75 um. The south row is placed as drawn (N), and the north row is flipped
+about the x axis (FS), so that every tile's pin edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - origin (um)
+     - orientation
+   * - ``u_tile0`` to ``u_tile3``
+     - x = 7.344, 178.848, 350.352 and 521.856, y = 5.130
+     - N
+   * - ``u_tile4`` to ``u_tile7``
+     - x = 7.344, 178.848, 350.352 and 521.856, y = 195.750
+     - FS
+
+The channels between tiles are 6.264 um wide, and the tiles stand 7.344 um
+from the west edge, 7.020 um from the east edge and 5.130 um from the south
+and north edges. The top routes on M2 to M7 and crosses the tiles on M7 only.
+Its abstract obstructs M1 to M7 over the whole outline, so the layers above
+M7 are free for your routes and for the connections from the bumps down to
+the top's M7 supply straps. At the south and north edges the M7 supply straps
+reach 9 nm past the outline and the obstructions 23 nm, so keep that
+clearance if you abut the block there.
+
+The 836 signal pins sit on the four edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pin centres
+     - layers
+   * - south
+     - ``hist_``, ``cfg_``, ``pwr_req``, ``pwr_ack``, ``clk_core``,
+       ``rst_core_n``, ``cfg_clk``, ``rst_cfg_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out`` (234 pins)
+     - x = 287.6 to 407.0 um
+     - M5, M7
+   * - north
+     - ``out_`` (86 pins)
+     - x = 334.3 to 352.7 um
+     - M5, M7
+   * - west
+     - ``pt_in_data``, ``pt_in_valid``, ``clk_isp``, ``rst_isp_n``
+       (259 pins)
+     - y = 162.8 to 191.9 um
+     - M4, M6
+   * - east
+     - ``pt_out_data``, ``pt_out_valid`` (257 pins)
+     - y = 162.8 to 191.9 um
+     - M4, M6
+
+``clk_core`` is on M5 at x = 347.244 um, the middle of the south edge, and
+``clk_isp`` is on M6 at y = 177.744 um on the west edge, level with the spine.
+
+Tile
+~~~~
+
+You receive the tile's views because the top's netlist and GDS instantiate
+it. ``nlm_tile`` is a block of 165.24 x 150.39 um. All 211 signal pins are on
+M5 along one edge, the north edge in the tile's own orientation
+(y = 150.39 um), with ``clk_core`` at x = 82.62 um in the middle of that edge.
+The tile routes on M1 to M6, and its abstract obstructs M1 to M6 over the
+whole outline. Its supply pins are horizontal M6 straps across the full
+width, 46 of VDD_NLM and 46 of VSS, each 0.544 um wide and 3.24 um from the
+next of its net. The top's M7 straps of the same nets are joined to them.
+
+The tile was timed alone with port budgets that leave the top its share of
+each path: 0.55 ns outside the tile on every input and 0.60 ns on every
+output, at SS against the mean clock arrival at its registers. Its port
+registers are clocked 0.213 ns (SS), 0.160 ns (TT) and 0.131 ns (FF) after
+its ``clk_core`` pin. Every tile output is a register output, and the tile
+reset ``rst_n`` is synchronous, driven by a top register.
+
+Ports
+-----
+
+Each budget is the external delay at SS with 5% OCV, counted from the mean
+clock arrival at the block's port registers (see Clocks). The minimum delays
+are 0 ns on every port. Every input is assumed to be driven by a
+``BUFx2_ASAP7_75t_R`` and every output to drive 5 fF, in every mode, and the
+outputs are held to a transition of 320 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - edge
+     - clock
+     - input (ns)
+     - output (ns)
+   * - histogram input
+     - ``hist_data[63:0]``, ``hist_valid``, ``hist_sof`` in, ``hist_ready``
+       out
+     - south
+     - ``clk_core``
+     - 0.45
+     - 0.45
+   * - result output
+     - ``out_data[63:0]``, ``out_valid``, ``out_last``, ``out_raw``,
+       ``out_row[7:0]``, ``out_col[8:0]``, ``out_frame`` out, ``out_ready``
+       in
+     - north
+     - ``clk_core``
+     - 0.40
+     - 0.40
+   * - pass-through in
+     - ``pt_in_data[255:0]``, ``pt_in_valid``
+     - west
+     - ``clk_isp``
+     - 0.60
+     -
+   * - pass-through out
+     - ``pt_out_data[255:0]``, ``pt_out_valid``
+     - east
+     - ``clk_isp``
+     -
+     - 0.60
+   * - register port and rail request
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]`` in,
+       ``cfg_ack``, ``cfg_rdata[31:0]``, ``pwr_req`` out
+     - south
+     - ``cfg_clk``
+     - 4.5
+     - 4.5
+   * - rail acknowledge
+     - ``pwr_ack``
+     - south
+     - asynchronous
+     - none
+     -
+   * - resets
+     - ``rst_core_n``, ``rst_cfg_n`` (south), ``rst_isp_n`` (west)
+     - south, west
+     - asynchronous
+     - none
+     -
+   * - test controls
+     - ``test_mode``, ``scan_en``
+     - south
+     - static
+     - none
+     -
+   * - scan
+     - ``scan_in[13:0]`` in, ``scan_out[69:0]`` out
+     - south
+     - each chain's clock
+     - 3.0 in shift, 0.10 otherwise
+     - 3.0 in shift, 0.10 otherwise
+
+In shift, every port has 3.0 ns in and out against its clock at 10 ns.
+``pwr_ack`` reaches only a two-flop synchronizer on ``cfg_clk``, and each
+reset pin only its domain's reset synchronizer, so neither needs a timing
+relation to any clock.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and you need no phase or
+frequency relation between them. ``clk_isp`` meets no other clock. The
+crossings between ``cfg_clk`` and ``clk_core`` pass through two-flop
+synchronizers and toggle handshakes inside the block. In scan shift all three
+run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period (ns)
+     - setup uncertainty (ps)
+     - insertion SS / TT / FF (ns)
+     - port registers within (ps)
+   * - ``clk_core``
+     - south, middle
+     - 1.0
+     - 30
+     - 0.551 / 0.414 / 0.335
+     - 31
+   * - ``clk_isp``
+     - west
+     - 1.25
+     - 37.5
+     - 0.473 / 0.361 / 0.296
+     - 17
+   * - ``cfg_clk``
+     - south
+     - 10
+     - 300
+     - 0.244 / 0.184 / 0.149
+     - 4
+
+The hold uncertainty is 8 ps on every clock. The insertion delay is the mean
+clock arrival at the top's port registers, which is the reference of every
+port budget. It was measured by sign-off's clock check of run signoff-top-3
+on the routed top, and the last column gives the largest distance of a port
+register from that mean over the three corners. ``clk_core`` reaches each
+tile through a clock gate of its own in the top, and the tile's own tree
+follows.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Every other register resets synchronously,
+so the domain's clock must run while its reset is low. A reset can be
+asserted at any time and must stay low for at least its minimum length (the
+interface page, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_core_n``
+     - 40 ns
+     - Clears the input, dealer, arbiter and output, closes the clamps,
+       stops the tile clock and holds the tile reset. ``hist_ready`` and
+       ``out_valid`` are 0 until it ends. The register port sees it within
+       four ``cfg_clk`` cycles, sends the configuration again afterwards, and
+       starts the tiles again if the rail is on and ``BYPASS`` is 0. The input
+       discards beats until the next ``hist_sof``, and ``out_frame`` restarts
+       at 0.
+   * - ``rst_cfg_n``
+     - 40 ns
+     - Returns every register to its reset value, so ``BYPASS`` is 1 and
+       ``pwr_req`` falls. The core sees it within four ``clk_core`` cycles,
+       aborts the histogram being sent, closes the clamps, stops the tile
+       clock and holds the tile reset. If ``pwr_ack`` is still 1 afterwards,
+       the power controller waits for it to fall before anything else.
+   * - ``rst_isp_n``
+     - 5 ns
+     - Clears the pass-through valid bits.
+
+The minimum lengths cover the reset synchronizer, two edges of the slowest
+clock that must see the reset (``cfg_clk`` for ``rst_core_n`` and
+``rst_cfg_n``) and the synchronizer that tells the other domain. After ``rst_cfg_n`` the
+block starts in bypass: frames are forwarded raw, and the tile rail stays
+off until you write ``BYPASS`` = 0. After any reset ``hist_ready`` stays low
+until the configuration has reached the core.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - voltage
+     - feeds
+     - state
+   * - VDD
+     - 0.7 V
+     - the top's own logic, the clamps and the pass-through
+     - always on
+   * - VDD_NLM
+     - 0.7 V
+     - the eight tiles and their 48 SRAMs
+     - switched by the board, off in bypass
+   * - VSS
+     - 0 V
+     - both
+     -
+
+The power intent puts ``u_tile0`` to ``u_tile7`` in domain PD_TILES on
+VDD_NLM and the rest in PD_TOP on VDD, with two supply states: func (VDD and
+VDD_NLM on) and bypass (VDD_NLM off). The design holds no power switch, no
+isolation cell and no level shifter. ASAP7 has no isolation cell, so an AND2
+clamp on VDD at each tile output stands in for one, and both rails are at the
+same voltage. While VDD_NLM is off, the top holds every tile input at 0.
+
+Bump map
+~~~~~~~~
+
+The bumps form a 50 um array of 7 rows and 13 columns, 91 sites in all. The
+columns lie at x = 47.2 to 647.2 um and the rows at y = 25.635 to 325.635 um,
+with row 3 (y = 175.635 um) on the middle of the spine. The column phase puts
+every tile's middle within 14.3 um of a column, because the drop of a tile's
+rail grows with its distance from the nearest column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - over
+     - nets
+   * - 0 to 2, 4 to 6
+     - the tile rows
+     - VDD_NLM and VSS in a checkerboard
+   * - 3
+     - the spine
+     - VDD on the even columns, VSS on the odd ones
+
+This gives 7 VDD, 40 VDD_NLM and 44 VSS sites. The map is a CSV file with
+one line a site (``site,x_um,y_um,net``, sites named ``R<row>C<column>``) in
+the top's frame. It is generated from the floorplan, so do not edit it by
+hand. The drop analysis feeds each rail at the M7 straps of its net that pass
+under a bump's pad, taken as 16 um across. Connect each bump to those straps,
+and note that the drop from the bump down to M7 is outside the analysis.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop limit is 3% of each rail at 1.25 times the peak load. The
+drops of the two levels add, so the limit is shared as 0.5% in the tile and
+2.5% in the top. The top takes the larger share because it carries every
+tile's current sideways through its M7 straps to the bump columns, while a
+tile spreads its own current within 150 um on its M6 grid. Sign-off analyses
+the peak workload itself, and static drop scales with current, so its bars
+are 0.4% in the tile and 2.0% in the top.
+
+The peak workload is the bench's workload run, in which every tile is busy at
+back-to-back row bursts and every pass-through bit toggles in every cycle, in
+mode func at SS. Sign-off puts it at 274.0 mW, of which 257.1 mW is in the
+eight tiles (32.14 mW each) and about 17.0 mW in the top's own logic. The 1.25 times peak
+load of the limit is therefore 342.5 mW. These power figures are estimates.
+The SRAMs have typical Liberty only, and 21.5 mW of each tile's 32.14 mW is
+SRAM power, with 1.2 mW added to each 256x128 to reach its specified 4.0 mW
+(the plan, Power). The activity comes from a run without cell delays, so
+glitch power is left out.
+
+Power sequence
+--------------
+
+VDD_NLM is switched on the board, under a four-phase handshake. ``pwr_req``
+rises, and the switch turns VDD_NLM on and then raises ``pwr_ack``.
+``pwr_req`` falls, and the switch turns the rail off and then lowers
+``pwr_ack``. The design changes ``pwr_req`` only while ``pwr_ack`` equals it,
+except when a power-up times out. The switch must meet these rules:
+
+* ``pwr_ack`` rises only once VDD_NLM is within its operating range.
+* VDD_NLM stays on for as long as ``pwr_req`` is 1. The design does not watch
+  ``pwr_ack`` while the tiles run.
+* At least 100 ns pass from the fall of ``pwr_req`` until VDD_NLM drops below
+  its operating range. After ``rst_cfg_n``, ``pwr_req`` can fall a few
+  ``clk_core`` cycles before the core has closed the clamps.
+
+Power-up runs when you write ``CTRL.BYPASS`` = 0 with the rail off:
+
+1. ``pwr_req`` rises, and the power controller counts ``cfg_clk`` cycles
+   while it waits for ``pwr_ack``. ``STATUS.PWR_BUSY`` is 1. Frames keep
+   flowing raw.
+2. Once ``pwr_ack`` has passed its synchronizer (``STATUS.RAIL_ON``), the
+   core starts the tile clock with the tile reset held, releases the reset
+   after 16 ``clk_core`` cycles and opens the clamps. ``STATUS.TILES_ON``
+   rises.
+3. The first frame that starts after that is denoised.
+
+Power-down runs when you write ``CTRL.BYPASS`` = 1 with the tiles on:
+
+1. The denoised frame in progress is finished. The next frame is raw, and its
+   beats wait on ``hist_ready`` until the tiles have sent every result of the
+   frame before.
+2. The core closes the clamps, stops the tile clock and asserts the tile
+   reset. ``STATUS.TILES_ON`` falls.
+3. ``pwr_req`` falls, and the controller waits for ``pwr_ack`` to fall.
+
+``PWR_TIMEOUT`` (register 4, bits 15:0) sets the wait in ``cfg_clk`` cycles.
+It resets to 1,000, which is 10 us at the 10 ns ``cfg_clk``, and 0 waits for
+ever. If the board never answers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wait
+     - what the design does
+   * - power-up, ``pwr_ack`` does not rise
+     - ``pwr_req`` falls, ``CTRL.BYPASS`` returns to 1 and
+       ``STATUS.PWR_TIMEOUT`` is set. The tiles were never started, and frames
+       stay raw. Write ``BYPASS`` = 0 again to retry. The status bit stays set
+       until you clear it.
+   * - power-down, ``pwr_ack`` does not fall
+     - ``STATUS.PWR_TIMEOUT`` is set and the wait goes on, with
+       ``STATUS.PWR_BUSY`` at 1. The tiles are already clamped, stopped and in
+       reset, so the design is safe. A power-up is taken only after
+       ``pwr_ack`` has fallen.
+   * - after ``rst_cfg_n`` with ``pwr_ack`` at 1
+     - as for power-down
+   * - any wait with ``PWR_TIMEOUT`` = 0
+     - The design waits for ever. A power-up that is never answered leaves
+       ``pwr_req`` at 1 and the frames raw.
+
+A change of ``BYPASS`` while the handshake is in flight is taken once the
+handshake has reached its stable state (the interface page, Requests that
+meet).
+
+Pass-through
+------------
+
+``pt_out_data`` and ``pt_out_valid`` equal ``pt_in_data`` and
+``pt_in_valid`` four ``clk_isp`` cycles earlier, against a limit of five. The
+bench checks this delay in every ``clk_isp`` cycle of its runs. There is no
+flow control. The pass-through runs in func, bypass and capture, through
+every reset but its own, whatever the state of the tiles, the core or the
+register port. During ``rst_isp_n``, ``pt_out_valid`` is 0 from the first
+``clk_isp`` edge of the reset, and it follows ``pt_in_valid`` again from the
+sixth edge after the reset ends. ``pt_out_data`` is not reset.
+
+Test
+----
+
+Scan
+~~~~
+
+The block has full scan with the mux-scan flop ``SDFH``, whose only output
+is QN, so the data inverts at each flop along a chain. Only the stages of the
+reset synchronizers and the two-flop synchronizers stay off the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - shift
+     - 1
+     - 1
+     - all three at 10 ns
+   * - capture
+     - 1
+     - 0
+     - 1.0, 1.25 and 10 ns, as in func
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - inputs
+     - outputs
+     - clock
+     - flops a chain
+   * - tile ``t``, chains 0 to 7 (64 in all)
+     - ``scan_in[7:0]``, shared by the eight tiles
+     - ``scan_out[8t+7:8t]``
+     - ``clk_core``
+     - 1,111 to 1,112
+   * - top, 4 chains
+     - ``scan_in[11:8]``
+     - ``scan_out[67:64]``
+     - ``clk_core``
+     - 733 to 734
+   * - top, 1 chain
+     - ``scan_in[12]``
+     - ``scan_out[68]``
+     - ``clk_isp``
+     - 1,028
+   * - top, 1 chain
+     - ``scan_in[13]``
+     - ``scan_out[69]``
+     - ``cfg_clk``
+     - 163
+
+No chain mixes clocks or rails. The eight tiles load the same data from the
+shared inputs, and each unloads on its own outputs. The longest chain holds
+1,112 flops, so a load takes 1,112 shift cycles. The tester's budget in shift
+is 3.0 ns in and out on every port, against each chain's clock at 10 ns.
+
+``test_mode`` stays at 1 for the whole test and does the following:
+
+* It opens every clamp, so the tiles' outputs and scan outputs pass.
+* It opens the AND2 gates on VDD that feed ``scan_in[7:0]`` to each tile and
+  hold them at 0 outside test.
+* It forces ``pwr_req`` to 1 through a gate on VDD, whatever the scan flops
+  hold.
+* It enables every clock gate (``scan_en`` does too), so the tile clocks run
+  at once.
+* It makes each reset pin drive its domain directly, past the
+  synchronizers. The tile reset follows ``rst_core_n`` through a multiplexer
+  of its own for each tile.
+
+Because the clamps open and the tile clocks start as soon as ``test_mode``
+rises, wait for ``pwr_ack`` to be 1 before the first shift edge. Change a
+reset pin only between patterns. A shift simulation of the routed top with
+the eight routed tiles checked 82,746 bits on the 70 chains, with
+``pwr_req`` at 1 in every sample (the run record Top sign-off on the rebuilt
+grid, Layout).
+
+BIST
+~~~~
+
+BIST runs March C- over all 256 words of every SRAM, all 48 in parallel,
+while the tiles are on. To run it:
+
+1. Check that ``STATUS.TILES_ON`` is 1. A start with the tiles off is refused
+   with ``STATUS.BIST_REFUSED``, and nothing runs.
+2. Write ``CTRL`` = 0x00000100. A write to ``CTRL`` also writes ``BYPASS``
+   (bit 0), which must stay 0.
+3. The start is an abort. ``hist_ready`` falls, the tiles give up their work,
+   a histogram being sent on ``out_`` is completed with zero beats
+   (``STATUS.OUT_ABORT``), and the input discards beats until the next
+   ``hist_sof``.
+4. ``STATUS.BIST_BUSY`` is 1 during the run. A second start while it runs
+   is ignored.
+5. At the end the tiles are reset for 16 cycles and ``STATUS.BIST_DONE``
+   rises. In the bench this took 2.7 to 3.1 us from the write.
+6. Read ``BIST_FAIL0`` and ``BIST_FAIL1``. A 1 marks a failing SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - register
+     - bits
+     - meaning
+   * - 1
+     - ``CTRL``
+     - 8 ``BIST_START``
+     - write 1 to start, reads 0
+   * - 5
+     - ``STATUS``
+     - 3 ``BIST_REFUSED``
+     - sticky, write 1 to clear, set when a start came while the tiles were
+       off
+   * - 5
+     - ``STATUS``
+     - 12 ``BIST_BUSY``
+     - live, BIST running
+   * - 5
+     - ``STATUS``
+     - 13 ``BIST_DONE``
+     - live, the last BIST has finished, cleared by a start
+   * - 6
+     - ``BIST_FAIL0``
+     - 31:0
+     - fail bits of SRAMs 0 to 31
+   * - 7
+     - ``BIST_FAIL1``
+     - 15:0
+     - fail bits of SRAMs 32 to 47
+
+SRAM ``6t + k`` is SRAM ``k`` of tile ``t``. ``k`` from 0 to 3 are the
+histogram banks 0 to 3 (``fakeram_256x128``), and 4 and 5 are the signature
+banks 0 and 1 (``fakeram7_256x32``). Live bits can lag the core by up to
+four ``cfg_clk`` cycles.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views that you take over, under
-``build/handoff/``:
+``make handoff`` builds the views under ``build/handoff/``:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - layout
-     - ``nlm_top.gds``, ``nlm_tile.gds``
-   * - abstracts
-     - ``nlm_top.lef``, ``nlm_tile.lef``
-   * - timing models
-     - ``nlm_top_<corner>.lib``, ``nlm_tile_<corner>.lib`` for SS, TT and FF
-   * - netlists
-     - ``nlm_top.v``, ``nlm_tile.v``
-   * - parasitics
-     - ``nlm_top_<corner>.spef``, ``nlm_tile_<corner>.spef``
-   * - constraints
-     - ``nlm_top_<mode>.sdc`` for func, bypass, shift and capture
+     - tile, in ``build/handoff/nlm_tile/``
+     - top, in ``build/handoff/nlm_top/``
+   * - GDS
+     - ``nlm_tile.gds``
+     - ``nlm_top.gds``, with the tile's GDS merged at its eight places
+   * - LEF abstract
+     - ``nlm_tile.lef``
+     - ``nlm_top.lef``
+   * - Liberty timing models
+     - ``nlm_tile_slow.lib``, ``nlm_tile_typical.lib``,
+       ``nlm_tile_fast.lib`` (SS, TT, FF)
+     - ``nlm_top_<mode>_<corner>.lib`` for func and bypass at slow,
+       typical and fast
+   * - Verilog netlist, logical
+     - ``nlm_tile.v``
+     - ``nlm_top.v``
+   * - Verilog netlist with physical cells and supplies, for LVS
+     - ``nlm_tile.pg.v``
+     - ``nlm_top.pg.v``
+   * - SPEF
+     - ``nlm_tile_SS.spef``, ``nlm_tile_TT.spef``, ``nlm_tile_FF.spef``
+     - ``nlm_top_SS.spef``, ``nlm_top_TT.spef``, ``nlm_top_FF.spef``
+   * - SDC
+     - ``sdc/func.sdc``, ``sdc/capture.sdc``, ``sdc/shift.sdc``
+     - ``sdc/func.sdc``, ``sdc/bypass.sdc``, ``sdc/capture.sdc``,
+       ``sdc/shift.sdc``, with the shared ``sdc/nlm_top.sdc`` that they read
    * - power intent
+     -
      - ``nlm_top.upf``
-   * - bumps
+   * - bump map
+     -
      - ``nlm_top_bumps.csv``
 
-Supplies
---------
+``build/handoff/MANIFEST`` lists the hand-off files.
 
-The top has two supplies at 0.7 V and a shared ground. VDD is always on and
-feeds the top's own logic, the clamps and the pass-through. VDD_NLM feeds the
-eight tiles and is turned off by a board switch in proximity mode. Every bump
-site of the 50 um array is VDD, VDD_NLM or VSS: VDD_NLM and VSS over the tile
-rows, VDD and VSS over the spine.
+Note the following when you use them:
 
-The board switch must follow the four-phase handshake on ``pwr_req`` and
-``pwr_ack``. It must take at least 100 ns from the fall of ``pwr_req`` to the
-point where VDD_NLM drops below its operating range. The design relies on this
-after ``rst_cfg_n``: the core closes the clamps within a few ``clk_core``
-cycles of seeing that reset, and the reset itself is at least 40 ns long.
+* The logical netlists leave out taps, fill and decaps. The top's netlist
+  instantiates ``nlm_tile``, so read the tile's netlist or its views with it.
+* The SRAMs ``fakeram_256x128`` and ``fakeram7_256x32`` have no layout in
+  either GDS. They stay cells without layout, and sign-off's drc took them
+  as their LEF pins. You must merge their layouts at your level.
+* The timing models are written without input drivers, so that the driver
+  of your own netlist counts once. The constraints set the drivers and loads
+  of the Ports section.
+* Capture and shift have no timing model. Time them from the netlists, the
+  SPEF and the mode's constraints.
+* Some ports carry no arc in the top's models. These are ``cfg_wdata[31:16]``
+  (never read), ``test_mode`` and ``scan_en`` (held by case analysis) and
+  ``scan_in[7:0]`` (closed off from the tiles outside test). In the bypass
+  models ``scan_out[63:0]`` also has none, since the closed clamps hold it.
+* The kit has one extraction rule set, so the three SPEF files of a level
+  hold the same parasitics.
 
-Clocks and resets
------------------
+Estimates
+~~~~~~~~~
 
-``clk_core``, ``clk_isp`` and ``cfg_clk`` are asynchronous to each other. In
-scan shift all three run at 10 ns. Each reset can be asserted at any time and
-must stay low for its minimum length (interface page, Resets). The
-pass-through on ``clk_isp`` keeps running through every reset but its own, and
-through bypass.
+The SRAMs have typical Liberty only. Every SS and FF timing figure through an
+SRAM pin is therefore an estimate, in the tile's models and in anything timed
+through them. The tile's constraints derate the SRAM cells by 10% on both
+sides instead. The top is timed with the tile's abstract and timing models,
+not with the tile's netlist, and its constraints derate the tile by 10% for
+the same reason. The top's timing models and its sign-off slack across the
+tile pins rest on that abstract. SRAM power is an estimate too, and with it
+the peak load and every static drop figure on this page.
 
-Test
-----
+Sign-off status
+---------------
 
-Scan uses ``test_mode``, ``scan_en``, ``scan_in[13:0]`` and
-``scan_out[69:0]`` as the plan's Test section lists. Enter shift or capture
-with every domain in reset or idle. ``pwr_req`` is 1 throughout
-``test_mode``, so the tiles stay powered. BIST is started by writing
-``CTRL.BIST_START`` and reports in ``STATUS`` and ``BIST_FAIL0`` and
-``BIST_FAIL1``.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - commit
+     - verdict
+   * - ``nlm_tile``
+     - signoff-tile-5
+     - 02f086b
+     - signed off, 28 checks passed
+   * - ``nlm_top``
+     - signoff-top-3
+     - 02f086b
+     - not signed off, ir and drc failed
+
+The top passed every other check of that run, among them slack in every
+mode at SS, TT and FF (setup +15.5 ps at SS, hold +6.4 ps at FF), electrical
+rules and LVS. Its levels check also failed, because the tile's report of
+that time still said FAIL, and signoff-tile-5 has passed since. These items
+are open:
+
+* ir. The static drop read 1.25% on VDD, 1.92% on VDD_NLM and 1.77% on VSS
+  against the 1.6% bar of that run, with the bump columns centred on the die.
+  The bump map of the hand-off places the columns from the tiles' middles and
+  is newer than this run. A power and drop run on it (signoff-top-ir4) read
+  1.23% on VDD and 1.52% on VDD_NLM, and its VSS analysis had not ended when
+  it was recorded. A replay of sign-off's drop analysis with that map read
+  1.74% on VSS.
+* drc. Ten M4.S.2 markers (M4 spacing of 33 nm against 40 nm) mark one place
+  of the tile's layout, seen in tiles 3 and 4 at tile coordinates
+  (72.3, 126.6) um. The tile's own drc checked 55 of its 272 windows and not
+  that one, so the tile's pass does not cover it. The top's drc checked 504
+  of its 2,520 windows.
+
+The run record Top sign-off on the rebuilt grid gives the causes (What
+failed, and why).
