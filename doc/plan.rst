@@ -496,16 +496,30 @@ rows, VDD and VSS over the spine.
 Budgets
 -------
 
+The specification estimated the tile at about 26,000 cells and the top's own
+logic at about 16,000, about 224,000 placed cells in all. Synthesis at 2
+distance units, the smallest value that the specification accepts, gives
+42,210 for the tile, because the logic outside the distance units takes
+about 36,000 cells where the estimate allowed 18,000 (see the run record
+Tile size against NUM_DIST_UNITS). The budget below follows the synthesized and routed design, and the
+README keeps the estimate beside it. Nothing was added or removed to move the
+count.
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - plan
    * - tile cells
-     - about 26,000 in the estimate; 40,205 synthesized at 2 units (see
-       ``runs/cell_counts.rst``)
-   * - top cells
-     - about 16,000
+     - 42,210 synthesized at 2 units, 46,318 placed and routed without taps
+       and fill (run tile-route-7)
+   * - top's own cells
+     - 14,368 synthesized, 22,380 placed and routed without taps and fill
+       (run top-route-6)
+   * - whole die
+     - 352,048 synthesized, 392,924 placed and routed without taps and fill
+   * - 48 SRAMs
+     - 32 ``fakeram_256x128`` and 16 ``fakeram7_256x32``
    * - clamp and arbiter path
      - one ``clk_core`` cycle from a tile's result register to ``out_``
    * - pass-through latency

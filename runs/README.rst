@@ -397,7 +397,7 @@ used; a run on work that was committed later names the commit that holds it.
      - ``signoff_top_3.rst``
    * - signoff-top-ir4
      - top, power and drop with bump columns from the tiles' middles
-     - commit that adds this row
+     - c2d0635
      - sign-off (power, ir)
      - n/a
      - n/a
@@ -406,3 +406,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - VDD 1.23%, VDD_NLM 1.52%, VSS not ended
      - ``signoff_top_3.rst``
+   * - tile-route-7
+     - tile, bank vias off the pin edges, line-end check in the repair stage
+     - 7a154dd
+     - route, ECO, views
+     - +30.8
+     - 0
+     - +8.8
+     - 0
+     - 0 (5 M4 line ends facing a pad before, 0 after)
+     - 24,850 die
+     - ``tile_line_ends_1.rst``
