@@ -417,3 +417,14 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 (5 M4 line ends facing a pad before, 0 after)
      - 24,850 die
      - ``tile_line_ends_1.rst``
+   * - mutants-2
+     - both levels, each survivor of signoff-tile-5 and signoff-top-3 by hand
+     - commit that adds this row
+     - bench on mutated copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 killed by a new test=bist step, 7 without a port that shows them, 3 timing-only weaknesses
+     - ``mutant_survivors_1.rst``

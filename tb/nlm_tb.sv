@@ -1473,6 +1473,8 @@ module nlm_tb;
     bit [31:0] data;
     real first_start;
     real first_length;
+    real ack_time;
+    real release_time;
     start_up();
     set_rows(3);
 
@@ -1518,6 +1520,40 @@ module nlm_tb;
     expect_read(ADDR_BIST_FAIL0, 32'h0);
     expect_read(ADDR_BIST_FAIL1, 32'h0);
     progress("BIST restarted while busy");
+
+    // core reset in the first cfg cycles of a BIST start
+    // A start that the core takes after the reset must show in STATUS, because the start stays in the
+    // word until a transfer that holds it finishes.
+    for (int k = 0; k < 5; k++) begin
+      scoreboard.abort_begin();
+      fork
+        begin
+          cfg_write(ADDR_CTRL, 32'h100, 0);
+          ack_time = $realtime;
+        end
+        begin
+          repeat (k) @(posedge cfg_clk);
+          #(1.3);
+          core_reset_pulse();
+          release_time = $realtime;
+        end
+      join
+      data = 0;
+      if (ack_time > release_time) begin
+        for (int i = 0; i < 100 && !data[ST_BIST_BUSY] && !data[ST_BIST_DONE] && !data[ST_BIST_REFUSED]; i++) begin
+          read_status(data);
+        end
+        if (!data[ST_BIST_BUSY] && !data[ST_BIST_DONE] && !data[ST_BIST_REFUSED]) begin
+          fail($sformatf("BIST start lost to rst_core_n in cycle %0d: STATUS %08h", k, data));
+        end
+        if (data[ST_BIST_REFUSED]) cfg_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED);
+      end
+      wait_status(ST_TILES_ON, 1'b1);
+      wait_status(ST_BIST_BUSY, 1'b0, 2000);
+      scoreboard.abort_end();
+      scoreboard.next_mode = MODE_DENOISE;
+      progress($sformatf("BIST start with rst_core_n in cycle %0d, STATUS %08h", k, data));
+    end
 
     // denoising after BIST
     queue_frame(3, SCENE_NATURAL);
