@@ -86,6 +86,9 @@ include tests/unit/Makefile.inc
 # Flat timing and the targets that sign-off does not measure
 include scripts/Makefile.inc
 
+# Hand-off views
+include flow/handoff.mk
+
 # The tile's floorplan check must refuse a settings file with a wrong target
 .PHONY: nlm_tile-check-floorplan-case
 nlm_tile-check-floorplan-case: $(BUILD_DIR)/nlm_tile/place/nlm_tile.odb
