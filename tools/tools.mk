@@ -36,6 +36,14 @@ define run_sim
 	status=$$?; grep -v '^warning: ce_in' $(abspath $(3)) | tail -8; exit $$status)
 endef
 
+# Compilation and elaboration of a file list alone, with no run, from the
+# folder that holds it
+# $(1): file list, $(2): top module, $(3): log file
+define run_sim_compile
+	(cd $(dir $(1)) && $(SIM_TOOL) elab -nospecify --threads $(THREADS) -f $(notdir $(1)) --top $(2) > $(abspath $(3)) 2>&1; \
+	status=$$?; tail -8 $(abspath $(3)); exit $$status)
+endef
+
 # Equivalence of a netlist with the RTL, through tools/equiv.sh
 # $(1): top, $(2): netlist, $(3): output folder, $(4): RTL files, $(5): scan or empty
 define run_equiv
