@@ -103,3 +103,106 @@ $(HANDOFF_TOP)/nlm_top_%.lib: $(HANDOFF_TOP_DB) $(foreach c,$(HANDOFF_CORNERS),$
 # The top's abstract comes with the functional slow view
 $(HANDOFF_TOP)/nlm_top.lef: $(HANDOFF_TOP)/nlm_top_func_slow.lib
 	@test -f $@
+
+# Read-back checks
+# Each view is read once by the tool that takes it, and a view that cannot
+# be read fails its check.
+HANDOFF_TILE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+HANDOFF_TOP_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(HANDOFF_TILE)/nlm_tile.lef
+HANDOFF_TILE_TIMING_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+HANDOFF_TOP_TIMING_LIBS  := $(SLOW_LIBS) $(HANDOFF_TILE)/nlm_tile_slow.lib
+HANDOFF_SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+
+# Ports that carry no arc in a timing view: test_mode and scan_en are held by
+# case analysis in every mode, cfg_wdata[31:16] is never read, scan_in[7:0]
+# reaches the tiles only through clamps that test_mode = 0 holds closed, and
+# in bypass the closed tile clamps hold scan_out[63:0].
+HANDOFF_TILE_ARCLESS := scan_en test_mode
+HANDOFF_TOP_ARCLESS_func := scan_en test_mode $(foreach b,$(shell seq 16 31),cfg_wdata[$(b)]) \
+	$(foreach b,$(shell seq 0 7),scan_in[$(b)])
+HANDOFF_TOP_ARCLESS_bypass := $(HANDOFF_TOP_ARCLESS_func) $(foreach b,$(shell seq 0 63),scan_out[$(b)])
+
+# Abstract and one timing view, in an empty design
+$(HANDOFF_CHECKS)/view_nlm_tile_%.rpt: $(HANDOFF_TILE)/nlm_tile_%.lib $(HANDOFF_TILE)/nlm_tile.lef flow/handoff/check_abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CHECK_CELL=nlm_tile CHECK_LEFS="$(HANDOFF_TILE_LEFS)" CHECK_LEF=$(HANDOFF_TILE)/nlm_tile.lef CHECK_LIB=$< \
+	CHECK_SUPPLIES="VDD_NLM:M6 VSS:M6" CHECK_ARCLESS="$(HANDOFF_TILE_ARCLESS)" CHECK_REPORT=$@ \
+	$(call run_timing,flow/handoff/check_abstract.tcl,$(HANDOFF_LOGS)/check_view_nlm_tile_$*.log,handoff)
+
+$(HANDOFF_CHECKS)/view_nlm_top_%.rpt: $(HANDOFF_TOP)/nlm_top_%.lib $(HANDOFF_TOP)/nlm_top.lef $(HANDOFF_TILE)/nlm_tile.lef \
+		flow/handoff/check_abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CHECK_CELL=nlm_top CHECK_LEFS="$(HANDOFF_TOP_LEFS)" CHECK_LEF=$(HANDOFF_TOP)/nlm_top.lef CHECK_LIB=$< \
+	CHECK_SUPPLIES="VDD:M7 VDD_NLM:M7 VSS:M7" CHECK_ARCLESS="$(HANDOFF_TOP_ARCLESS_$(word 1,$(subst _, ,$*)))" CHECK_REPORT=$@ \
+	$(call run_timing,flow/handoff/check_abstract.tcl,$(HANDOFF_LOGS)/check_view_nlm_top_$*.log,handoff)
+
+# SPEF on the logical netlist, with no loaded net left without parasitics
+$(HANDOFF_CHECKS)/spef_nlm_tile_%.rpt: $(HANDOFF_TILE)/nlm_tile_%.spef $(HANDOFF_TILE)/nlm_tile.v flow/handoff/check_parasitics.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CHECK_CELL=nlm_tile CHECK_LEFS="$(HANDOFF_TILE_LEFS)" CHECK_LIBS="$(HANDOFF_TILE_TIMING_LIBS)" \
+	CHECK_NETLIST=$(HANDOFF_TILE)/nlm_tile.v CHECK_SPEF=$< CHECK_REPORT=$@ \
+	$(call run_timing,flow/handoff/check_parasitics.tcl,$(HANDOFF_LOGS)/check_spef_nlm_tile_$*.log,handoff)
+
+$(HANDOFF_CHECKS)/spef_nlm_top_%.rpt: $(HANDOFF_TOP)/nlm_top_%.spef $(HANDOFF_TOP)/nlm_top.v $(HANDOFF_TILE)/nlm_tile.lef \
+		$(HANDOFF_TILE)/nlm_tile_slow.lib flow/handoff/check_parasitics.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CHECK_CELL=nlm_top CHECK_LEFS="$(HANDOFF_TOP_LEFS)" CHECK_LIBS="$(HANDOFF_TOP_TIMING_LIBS)" \
+	CHECK_NETLIST=$(HANDOFF_TOP)/nlm_top.v CHECK_SPEF=$< CHECK_REPORT=$@ \
+	$(call run_timing,flow/handoff/check_parasitics.tcl,$(HANDOFF_LOGS)/check_spef_nlm_top_$*.log,handoff)
+
+# Mode constraints on the logical netlist, and the top's power intent
+$(HANDOFF_CHECKS)/sdc_nlm_tile.rpt: $(HANDOFF_TILE)/nlm_tile.v $(foreach s,$(HANDOFF_TILE_SDCS),$(HANDOFF_TILE)/sdc/$(s).sdc) \
+		flow/handoff/check_constraints.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CHECK_CELL=nlm_tile CHECK_LEFS="$(HANDOFF_TILE_LEFS)" CHECK_LIBS="$(HANDOFF_TILE_TIMING_LIBS)" \
+	CHECK_NETLIST=$(HANDOFF_TILE)/nlm_tile.v CHECK_SDCS="$(foreach s,func capture shift,$(HANDOFF_TILE)/sdc/$(s).sdc)" \
+	CHECK_UPF= CHECK_REPORT=$@ \
+	$(call run_timing,flow/handoff/check_constraints.tcl,$(HANDOFF_LOGS)/check_sdc_nlm_tile.log,handoff)
+
+$(HANDOFF_CHECKS)/sdc_nlm_top.rpt: $(HANDOFF_TOP)/nlm_top.v $(foreach s,$(HANDOFF_TOP_SDCS),$(HANDOFF_TOP)/sdc/$(s).sdc) \
+		$(HANDOFF_TOP)/nlm_top.upf $(HANDOFF_TILE)/nlm_tile.lef $(HANDOFF_TILE)/nlm_tile_slow.lib flow/handoff/check_constraints.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CHECK_CELL=nlm_top CHECK_LEFS="$(HANDOFF_TOP_LEFS)" CHECK_LIBS="$(HANDOFF_TOP_TIMING_LIBS)" \
+	CHECK_NETLIST=$(HANDOFF_TOP)/nlm_top.v CHECK_SDCS="$(foreach m,func bypass capture shift,$(HANDOFF_TOP)/sdc/$(m).sdc)" \
+	CHECK_UPF=$(HANDOFF_TOP)/nlm_top.upf CHECK_REPORT=$@ \
+	$(call run_timing,flow/handoff/check_constraints.tcl,$(HANDOFF_LOGS)/check_sdc_nlm_top.log,handoff)
+
+# LVS netlist against the layout's components and supplies
+$(HANDOFF_CHECKS)/lvs_netlist_nlm_tile.rpt: $(HANDOFF_TILE)/nlm_tile.pg.v $(HANDOFF_FROM)/nlm_tile/eco/nlm_tile.def \
+		flow/handoff/check_lvs_netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CHECK_CELL=nlm_tile CHECK_LEFS="$(HANDOFF_TILE_LEFS)" CHECK_LIBS="$(HANDOFF_TILE_TIMING_LIBS)" \
+	CHECK_NETLIST=$< CHECK_DEF=$(HANDOFF_FROM)/nlm_tile/eco/nlm_tile.def CHECK_SUPPLIES="VDD_NLM VSS" CHECK_REPORT=$@ \
+	$(call run_timing,flow/handoff/check_lvs_netlist.tcl,$(HANDOFF_LOGS)/check_lvs_netlist_nlm_tile.log,handoff)
+
+$(HANDOFF_CHECKS)/lvs_netlist_nlm_top.rpt: $(HANDOFF_TOP)/nlm_top.pg.v $(HANDOFF_FROM)/nlm_top/eco/nlm_top.def \
+		$(HANDOFF_TILE)/nlm_tile.lef $(HANDOFF_TILE)/nlm_tile_slow.lib flow/handoff/check_lvs_netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@CHECK_CELL=nlm_top CHECK_LEFS="$(HANDOFF_TOP_LEFS)" CHECK_LIBS="$(HANDOFF_TOP_TIMING_LIBS)" \
+	CHECK_NETLIST=$< CHECK_DEF=$(HANDOFF_FROM)/nlm_top/eco/nlm_top.def CHECK_SUPPLIES="VDD VDD_NLM VSS" CHECK_REPORT=$@ \
+	$(call run_timing,flow/handoff/check_lvs_netlist.tcl,$(HANDOFF_LOGS)/check_lvs_netlist_nlm_top.log,handoff)
+
+# Logical netlists compiled with the cell models, the tile netlist and the SRAM models
+$(HANDOFF_CHECKS)/sim_nlm_tile.log: $(HANDOFF_TILE)/nlm_tile.v $(HANDOFF_SRAM_MODELS) flow/handoff/sim_files.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/sim_files.py --netlist $< $(addprefix --model ,$(HANDOFF_SRAM_MODELS)) --out $(HANDOFF_CHECKS)/sim_nlm_tile
+	$(call run_sim_compile,$(HANDOFF_CHECKS)/sim_nlm_tile/files.f,nlm_tile,$@)
+	@echo "handoff: nlm_tile netlist compiled with the SRAM models"
+
+$(HANDOFF_CHECKS)/sim_nlm_top.log: $(HANDOFF_TOP)/nlm_top.v $(HANDOFF_TILE)/nlm_tile.v $(HANDOFF_SRAM_MODELS) flow/handoff/sim_files.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/sim_files.py --netlist $< --netlist $(HANDOFF_TILE)/nlm_tile.v $(addprefix --model ,$(HANDOFF_SRAM_MODELS)) \
+		--out $(HANDOFF_CHECKS)/sim_nlm_top
+	$(call run_sim_compile,$(HANDOFF_CHECKS)/sim_nlm_top/files.f,nlm_top,$@)
+	@echo "handoff: nlm_top netlist compiled with the tile netlist and the SRAM models"
+
+# GDS, with the SRAMs as black boxes in both levels
+$(HANDOFF_CHECKS)/gds_nlm_tile.rpt: $(HANDOFF_TILE)/nlm_tile.gds flow/handoff/check_gds.py
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@klayout -zz -r flow/handoff/check_gds.py -rd gds=$< -rd top=nlm_tile -rd black_boxes="$(MACROS)" -rd report=$@ \
+		> $(HANDOFF_LOGS)/check_gds_nlm_tile.log 2>&1; status=$$?; grep '^handoff' $(HANDOFF_LOGS)/check_gds_nlm_tile.log; exit $$status
+
+$(HANDOFF_CHECKS)/gds_nlm_top.rpt: $(HANDOFF_TOP)/nlm_top.gds flow/handoff/check_gds.py
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@klayout -zz -r flow/handoff/check_gds.py -rd gds=$< -rd top=nlm_top -rd blocks=nlm_tile:8 -rd black_boxes="$(MACROS)" -rd report=$@ \
+		> $(HANDOFF_LOGS)/check_gds_nlm_top.log 2>&1; status=$$?; grep '^handoff' $(HANDOFF_LOGS)/check_gds_nlm_top.log; exit $$status
