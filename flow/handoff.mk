@@ -206,3 +206,41 @@ $(HANDOFF_CHECKS)/gds_nlm_top.rpt: $(HANDOFF_TOP)/nlm_top.gds flow/handoff/check
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@klayout -zz -r flow/handoff/check_gds.py -rd gds=$< -rd top=nlm_top -rd blocks=nlm_tile:8 -rd black_boxes="$(MACROS)" -rd report=$@ \
 		> $(HANDOFF_LOGS)/check_gds_nlm_top.log 2>&1; status=$$?; grep '^handoff' $(HANDOFF_LOGS)/check_gds_nlm_top.log; exit $$status
+
+# The checks must refuse a top abstract cut off before its supply pins, the
+# same abstract closed without them, and a tile SPEF with one loaded net taken
+# out, each for that reason
+HANDOFF_CASES := $(HANDOFF_OUT)/cases
+
+# $(1): abstract, $(2): name of the case, $(3): pattern of the expected fault
+define handoff_abstract_case
+	@if (export CHECK_CELL=nlm_top CHECK_LEFS="$(HANDOFF_TOP_LEFS)" CHECK_LEF=$(1) \
+		CHECK_LIB=$(HANDOFF_TOP)/nlm_top_func_slow.lib CHECK_SUPPLIES="VDD:M7 VDD_NLM:M7 VSS:M7" \
+		CHECK_ARCLESS="$(HANDOFF_TOP_ARCLESS_func)" CHECK_REPORT=$(HANDOFF_CASES)/$(2).rpt; \
+		$(call run_timing,flow/handoff/check_abstract.tcl,$(HANDOFF_CASES)/$(2).log,handoff: FAIL)); then \
+		echo "handoff: the abstract check passed the $(2) LEF"; exit 1; \
+	elif ! grep -Eq '$(3)' $(HANDOFF_CASES)/$(2).log; then \
+		echo "handoff: the abstract check failed the $(2) LEF for another reason"; exit 1; \
+	else \
+		echo "handoff: $(2) LEF refused"; \
+	fi
+endef
+
+handoff-case: $(HANDOFF_TOP)/nlm_top.lef $(HANDOFF_TOP)/nlm_top_func_slow.lib $(HANDOFF_TILE)/nlm_tile.lef \
+		$(HANDOFF_TILE)/nlm_tile.v $(HANDOFF_TILE)/nlm_tile_SS.spef
+	@mkdir -p $(HANDOFF_CASES)
+	python3 tests/cases/handoff_truncated_lef/truncate_lef.py $(HANDOFF_TOP)/nlm_top.lef \
+		$(HANDOFF_CASES)/truncated.lef $(HANDOFF_CASES)/unpowered.lef
+	$(call handoff_abstract_case,$(HANDOFF_CASES)/truncated.lef,truncated,FAIL nlm_top LEF .* not read)
+	$(call handoff_abstract_case,$(HANDOFF_CASES)/unpowered.lef,unpowered,FAIL nlm_top supply pin VDD missing)
+	python3 tests/cases/handoff_spef_missing_net/drop_net.py $(HANDOFF_TILE)/nlm_tile_SS.spef $(HANDOFF_CASES)/nlm_tile_SS.spef
+	@if (export CHECK_CELL=nlm_tile CHECK_LEFS="$(HANDOFF_TILE_LEFS)" CHECK_LIBS="$(HANDOFF_TILE_TIMING_LIBS)" \
+		CHECK_NETLIST=$(HANDOFF_TILE)/nlm_tile.v CHECK_SPEF=$(HANDOFF_CASES)/nlm_tile_SS.spef \
+		CHECK_REPORT=$(HANDOFF_CASES)/spef_missing.rpt; \
+		$(call run_timing,flow/handoff/check_parasitics.tcl,$(HANDOFF_CASES)/spef_missing.log,handoff: FAIL)); then \
+		echo "handoff: the parasitics check passed the SPEF with a net missing"; exit 1; \
+	elif ! grep -q 'loaded nets without parasitics' $(HANDOFF_CASES)/spef_missing.log; then \
+		echo "handoff: the parasitics check failed the SPEF with a net missing for another reason"; exit 1; \
+	else \
+		echo "handoff: SPEF with a net missing refused"; \
+	fi
