@@ -39,7 +39,10 @@ HANDOFF_REPORTS := $(addprefix $(HANDOFF_CHECKS)/, \
 	$(foreach l,nlm_tile nlm_top,$(foreach e,$(HANDOFF_EXTRACTIONS),spef_$(l)_$(e).rpt) sdc_$(l).rpt lvs_netlist_$(l).rpt \
 	sim_$(l).log gds_$(l).rpt))
 
-.PHONY: handoff handoff-views handoff-checks handoff-case
+.PHONY: handoff handoff-views handoff-checks handoff-case handoff-state
+
+# Name of the layout run, for the manifest
+HANDOFF_RUN ?=
 
 handoff: $(HANDOFF_OUT)/MANIFEST
 	@echo "handoff: views in $(HANDOFF_TILE) and $(HANDOFF_TOP), manifest $<"
@@ -47,6 +50,11 @@ handoff: $(HANDOFF_OUT)/MANIFEST
 handoff-views: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
 handoff-checks: $(HANDOFF_REPORTS)
+
+# Manifest, written anew on every call, since it records the commit and the
+# state of the tree
+$(HANDOFF_OUT)/MANIFEST: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_REPORTS) flow/handoff/manifest.py handoff-state
+	python3 flow/handoff/manifest.py --build $(BUILD_DIR) --run "$(HANDOFF_RUN)" --out $@
 
 # Copies
 # A file that the flow makes from a database must not be older than it.
