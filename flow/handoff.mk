@@ -58,17 +58,19 @@ $(HANDOFF_OUT)/MANIFEST: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_RE
 
 # Copies
 # A file that the flow makes from a database must not be older than it.
-# $(1): copy, $(2): original, $(3): database it was made from, or nothing
+# $(1): copy, $(2): original, $(3): files it was made from, or nothing
 define handoff_copy
 $(1): $(2) $(3)
 	@mkdir -p $$(@D)
-	$(if $(3),@if [ $(3) -nt $(2) ]; then echo "handoff: $(2) is older than $(3) and must be remade first"; exit 1; fi)
+	$(if $(3),@for source in $(3); do if [ $$$$source -nt $(2) ]; then \
+		echo "handoff: $(2) is older than $$$$source and must be remade first"; exit 1; fi; done)
 	cp -p $(2) $$@
 endef
 
 # GDS as sign-off read it, the top's with the tile's merged in
 $(eval $(call handoff_copy,$(HANDOFF_TILE)/nlm_tile.gds,$(HANDOFF_FROM)/nlm_tile/gds/nlm_tile.gds,$(HANDOFF_TILE_DB)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/nlm_top.gds,$(HANDOFF_FROM)/nlm_top/final/nlm_top.gds,$(HANDOFF_TOP_DB)))
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/nlm_top.gds,$(HANDOFF_FROM)/nlm_top/final/nlm_top.gds,$(HANDOFF_TOP_DB) \
+	$(HANDOFF_FROM)/nlm_tile/gds/nlm_tile.gds))
 
 # The tile's abstract and timing views, made by nlm_tile-abstract
 $(eval $(call handoff_copy,$(HANDOFF_TILE)/nlm_tile.lef,$(HANDOFF_TILE_ABSTRACT)/nlm_tile.lef,$(HANDOFF_TILE_DB)))
@@ -98,12 +100,13 @@ $(HANDOFF_TOP)/nlm_top.v $(HANDOFF_TOP)/nlm_top.pg.v &: $(HANDOFF_TOP_DB) flow/h
 	BLOCK=nlm_top VIEW_OUT=$(HANDOFF_TOP) VIEW_LOGS=$(HANDOFF_LOGS) MACRO_LIBS_LIST=$(HANDOFF_TILE_ABSTRACT)/nlm_tile_slow.lib \
 	$(call run_layout,flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/netlists_nlm_top.log)
 
-# Top timing views, one session for each mode and corner, on sign-off's parasitics
+# Top timing views, one session for each mode and corner, on sign-off's
+# parasitics, or on the session's own extraction where sign-off left none
 $(HANDOFF_TOP)/nlm_top_%.lib: $(HANDOFF_TOP_DB) $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_TILE_ABSTRACT)/nlm_tile_$(c).lib) \
 		$(wildcard $(HANDOFF_SIGNOFF)/nlm_top/parasitics/*.spef) constraints/nlm_top/views.sdc constraints/nlm_top/nlm_top.sdc \
 		flow/handoff/top_views.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	BLOCK=nlm_top VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUT=$(@D) \
+	BLOCK=nlm_top VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUT=$(@D) VIEW_LOGS=$(HANDOFF_LOGS) \
 	VIEW_TILE_LIB=$(HANDOFF_TILE_ABSTRACT)/nlm_tile_$(word 2,$(subst _, ,$*)).lib SDC_FILE=constraints/nlm_top/views.sdc \
 	VIEW_SPEF=$(HANDOFF_SIGNOFF)/nlm_top/parasitics/$(call handoff_extraction,$(word 2,$(subst _, ,$*))).spef \
 	$(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF_LOGS)/views_nlm_top_$*.log)

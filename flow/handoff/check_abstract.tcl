@@ -26,6 +26,7 @@ if {$master eq "NULL"} {
     set height [$master getHeight]
     lappend lines [format "outline %.3f x %.3f um, class %s" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [$master getType]]
     set sides [dict create]
+    set placement [dict create]
     set supplies [dict create]
     foreach term [$master getMTerms] {
         set name [$term getName]
@@ -56,6 +57,7 @@ if {$master eq "NULL"} {
             set side top
         }
         dict incr sides "$side $layer"
+        dict set placement $name "$side $layer"
         if {$side eq "inside"} {
             lappend faults "signal pin $name lies inside the outline, on no edge"
         }
@@ -169,7 +171,8 @@ if {[info exists directions]} {
     foreach port [lsort -dictionary [dict keys $directions]] {
         set ends [expr {[dict exists $arcs $port] ? [lsort -unique [dict get $arcs $port]] : {}}]
         set cap [expr {[dict exists $capacitance $port] ? [dict get $capacitance $port] : "-"}]
-        puts $stream [format "port %-20s %-6s cap %-12s %s" $port [dict get $directions $port] $cap [join $ends {, }]]
+        set where [expr {[info exists placement] && [dict exists $placement $port] ? [dict get $placement $port] : "- -"}]
+        puts $stream [format "port %-20s %-6s %-13s cap %-12s %s" $port [dict get $directions $port] $where $cap [join $ends {, }]]
     }
 }
 foreach fault $faults {

@@ -11,6 +11,7 @@ import subprocess
 import sys
 
 LEVELS = ("nlm_tile", "nlm_top")
+BUILD = "build"
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 
@@ -43,8 +44,11 @@ def origin(level, name):
         if level == "nlm_tile":
             return (f"copy of build/nlm_tile/abstract/{name}: write_timing_model on {eco}, {corner} ({CORNERS[corner]}) "
                     f"libraries, mode func (views.sdc), parasitics build/nlm_tile/eco/nlm_tile.spef")
+        spef = f"build/signoff/nlm_top/parasitics/{CORNERS[corner]}.spef"
+        if not os.path.exists(os.path.join(BUILD, os.path.relpath(spef, "build"))):
+            spef = f"extracted in the view's session, since sign-off left no {spef}"
         return (f"write_timing_model on {eco}, {corner} ({CORNERS[corner]}) libraries and tile view nlm_tile_{corner}.lib, "
-                f"mode {mode} (views.sdc), parasitics build/signoff/nlm_top/parasitics/{CORNERS[corner]}.spef")
+                f"mode {mode} (views.sdc), parasitics {spef}")
     if name == f"{level}.v":
         return f"write_verilog -remove_cells (taps and fill) on {eco}: logical netlist"
     if name == f"{level}.pg.v":
@@ -91,6 +95,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", default="")
     args = parser.parse_args()
+    global BUILD
+    BUILD = args.build
     handoff = os.path.join(args.build, "handoff")
 
     # Commit and state of the tree

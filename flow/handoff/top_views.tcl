@@ -23,8 +23,8 @@ if {[file exists $::env(VIEW_SPEF)]} {
     puts "\[stage\] $mode $corner: parasitics from $::env(VIEW_SPEF)"
 } else {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/nlm_top_$corner.extracted.spef
-    read_spef $out/nlm_top_$corner.extracted.spef
+    write_spef $::env(VIEW_LOGS)/nlm_top_$corner.extracted.spef
+    read_spef $::env(VIEW_LOGS)/nlm_top_$corner.extracted.spef
     puts "\[stage\] $mode $corner: parasitics extracted, no sign-off file at $::env(VIEW_SPEF)"
 }
 report_parasitic_annotation
