@@ -419,7 +419,7 @@ used; a run on work that was committed later names the commit that holds it.
      - ``tile_line_ends_1.rst``
    * - mutants-2
      - both levels, each survivor of signoff-tile-5 and signoff-top-3 by hand
-     - commit that adds this row
+     - a3e84f1
      - bench on mutated copies
      - n/a
      - n/a
