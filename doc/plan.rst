@@ -456,7 +456,17 @@ the die 165.2 x 150.4 um.
 The tile routes on M1 to M6. Its grid ends in M6 straps of VDD_NLM and VSS,
 which are its supply pins: 0.544 um wide and 3.24 um apart for each net, so
 that they carry the tile's current sideways to the top's M7 straps under
-the bumps.
+the bumps. The grid places no V4 via within 64 nm of a bank's side edge,
+because the GDS draws no bank pins and a via pad there would face the end of
+a signal wire on the pin beside it closer than the deck's 40 nm.
+
+The routed tile (run tile-route-7, drawn by ``make BLOCK=nlm_tile
+nlm_tile-route-picture`` and scaled to 800 pixels) has its pin edge at the
+top of the picture, with the four histogram banks along the bottom and the
+two signature banks back to back in the middle:
+
+.. image:: images/nlm_tile.png
+   :width: 500
 
 Top
 ~~~

@@ -14,7 +14,7 @@ NLM_TILE_CORNERS := flow/nlm_tile/settings.tcl flow/common/corners.tcl flow/comm
 NLM_TILE_GDS   := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 NLM_TILE_EMPTY := $(MACROS)
 
-.PHONY: nlm_tile-synth nlm_tile-floorplan nlm_tile-place nlm_tile-picture nlm_tile-check-floorplan \
+.PHONY: nlm_tile-synth nlm_tile-floorplan nlm_tile-place nlm_tile-picture nlm_tile-route-picture nlm_tile-check-floorplan \
         nlm_tile-cts nlm_tile-route nlm_tile-gds nlm_tile-abstract nlm_tile-eco nlm_tile-all \
         nlm_tile-scan-shift nlm_tile-scan-shift-case nlm_tile-equiv nlm_tile-equiv-synth nlm_tile-equiv-scan \
         nlm_tile-equiv-case nlm_tile-line-ends-case
@@ -23,6 +23,7 @@ nlm_tile-synth: $(NLM_TILE_OUT)/synth/nlm_tile.v
 nlm_tile-floorplan: $(NLM_TILE_OUT)/floorplan/nlm_tile.odb
 nlm_tile-place: $(NLM_TILE_OUT)/place/nlm_tile.odb
 nlm_tile-picture: $(NLM_TILE_OUT)/place/nlm_tile.png
+nlm_tile-route-picture: $(NLM_TILE_OUT)/eco/nlm_tile.png
 nlm_tile-cts: $(NLM_TILE_OUT)/cts/nlm_tile.odb
 nlm_tile-route: $(NLM_TILE_OUT)/route/nlm_tile.odb
 nlm_tile-gds: $(NLM_TILE_OUT)/gds/nlm_tile.gds
@@ -53,9 +54,9 @@ $(NLM_TILE_OUT)/place/nlm_tile.odb: $(NLM_TILE_OUT)/floorplan/nlm_tile.odb $(NLM
 	@mkdir -p $(@D)
 	BLOCK=nlm_tile SDC_FILE=$(NLM_TILE_SDC) $(call run_layout,flow/nlm_tile/place.tcl,$(@D)/place.log)
 
-# Picture of the placed layout
-$(NLM_TILE_OUT)/place/nlm_tile.png: $(NLM_TILE_OUT)/place/nlm_tile.odb flow/common/picture.tcl
-	BLOCK=nlm_tile STAGE=place QT_QPA_PLATFORM=offscreen \
+# Pictures of the placed and the routed layout
+$(NLM_TILE_OUT)/%/nlm_tile.png: $(NLM_TILE_OUT)/%/nlm_tile.odb flow/common/picture.tcl
+	BLOCK=nlm_tile STAGE=$* QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
 
 # Floorplan and scan targets on the placed tile
