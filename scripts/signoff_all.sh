@@ -46,6 +46,7 @@ part flat-timing make THREADS="$threads" flat-timing flat-timing-case
 part check-targets make THREADS="$threads" check-targets check-targets-case
 part scan-shift-tile make THREADS="$threads" BLOCK=nlm_tile nlm_tile-scan-shift nlm_tile-scan-shift-case NLM_TILE_SCAN_STAGE=eco
 part scan-shift-top make THREADS="$threads" BLOCK=nlm_top nlm_top-scan-shift nlm_top-scan-shift-case
+part bist-netlist make THREADS="$threads" BLOCK=nlm_top nlm_top-bist-netlist nlm_top-bist-netlist-case
 part test make THREADS="$threads" test
 
 # Summarize

@@ -179,3 +179,61 @@ endef
 nlm_top-scan-shift-case: $(NLM_TOP_OUT)/eco/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
 	$(call nlm_top_scan_case,chain,FAIL. [1-9][0-9]* of [0-9]* scan bits wrong on 1 outputs)
 	$(call nlm_top_scan_case,pwr_req,FAIL. 0 of [0-9]* scan bits wrong on 0 outputs. [1-9][0-9]* of [0-9]* pwr_req)
+
+# BIST of all 48 SRAMs through the bench, on the routed top with the routed
+# tile in all eight tiles and the project's SRAM models
+NLM_TOP_BIST_OUT    := $(NLM_TOP_OUT)/bist_netlist
+NLM_TOP_BIST_BENCH  := model/nlm_model_pkg.sv tb/nlm_tb_pkg.sv tb/nlm_tb.sv scripts/bist_netlist_watch.sv
+NLM_TOP_BIST_MODELS := $(wildcard tb/models/*.sv)
+NLM_TOP_BIST_ARGS    = $(addprefix --bench ,$(NLM_TOP_BIST_BENCH)) $(addprefix --model ,$(NLM_TOP_BIST_MODELS)) \
+	--plusarg +test=bist --plusarg +period_ns=1.0
+
+# Run set-up and the bench in one folder. A run passes on exit 0 with
+# BENCH PASS as the bench's last verdict, and no unknown register read.
+# $(1): tile netlist, $(2): run folder
+define nlm_top_bist_run
+	@mkdir -p $(2)
+	python3 scripts/bist_netlist_prepare.py --netlist $(NLM_TOP_OUT)/eco/nlm_top.v --netlist $(1) \
+		$(NLM_TOP_BIST_ARGS) --out $(2)
+	@echo "bist netlist: running +test=bist in $(2)"
+	@start=$$(date +%s); \
+	$(call run_sim,$(2)/files.f,nlm_tb,$(2)/sim.log) > /dev/null; status=$$?; \
+	echo "bist netlist: simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
+	grep -E '^\[[0-9]+\] bist:|^BENCH|ERROR|bist_netlist_watch' $(2)/sim.log | head -40; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/sim.log | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q 'bist_netlist_watch: [0-9]* register reads, 0 with' $(2)/sim.log; then \
+		echo "bist netlist: PASS" | tee $(2)/result; \
+	else \
+		echo "bist netlist: FAIL" | tee $(2)/result; \
+	fi
+endef
+
+.PHONY: nlm_top-bist-netlist nlm_top-bist-netlist-case
+
+nlm_top-bist-netlist: $(NLM_TOP_OUT)/eco/nlm_top.v $(NLM_TOP_SCAN_TILE)
+	$(call nlm_top_bist_run,$(NLM_TOP_SCAN_TILE),$(NLM_TOP_BIST_OUT))
+	@grep -qx 'bist netlist: PASS' $(NLM_TOP_BIST_OUT)/result
+
+# The same run must refuse a tile with one SRAM data bit cut, and for the
+# right reason
+# $(1): fault, $(2): cut options, $(3): pattern of the failure
+NLM_TOP_BIST_CASE := tests/cases/bist_netlist_sram_data
+define nlm_top_bist_case
+	@mkdir -p $(NLM_TOP_BIST_OUT)/$(1)/input
+	python3 $(NLM_TOP_BIST_CASE)/cut_sram_data.py --netlist $(NLM_TOP_SCAN_TILE) $(2) \
+		--out $(NLM_TOP_BIST_OUT)/$(1)/input/nlm_tile.v
+	$(call nlm_top_bist_run,$(NLM_TOP_BIST_OUT)/$(1)/input/nlm_tile.v,$(NLM_TOP_BIST_OUT)/$(1))
+	@if grep -qx 'bist netlist: PASS' $(NLM_TOP_BIST_OUT)/$(1)/result; then \
+		echo "bist netlist passed the $(1) fault"; exit 1; \
+	elif ! grep -Eq '$(3)' $(NLM_TOP_BIST_OUT)/$(1)/sim.log; then \
+		echo "bist netlist failed the $(1) fault for another reason"; exit 1; \
+	else \
+		echo "bist netlist: $(1) fault refused"; grep -Em 2 '$(3)' $(NLM_TOP_BIST_OUT)/$(1)/sim.log; \
+	fi
+endef
+
+# A write bit of a histogram SRAM tied low in every tile, and a read bit of a
+# signature SRAM, cut from the SRAM and tied low
+nlm_top-bist-netlist-case: $(NLM_TOP_OUT)/eco/nlm_top.v $(NLM_TOP_SCAN_TILE)
+	$(call nlm_top_bist_case,write,--instance g_hist[2].u_bank.u_mem --pin wd_in --bit 37,BIST_FAIL0 reads 04104104)
+	$(call nlm_top_bist_case,read,--instance g_sig[1].u_bank.u_mem --pin rd_out --bit 5,BIST_FAIL0 reads 20820820)
