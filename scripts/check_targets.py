@@ -7,6 +7,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 from collections import Counter
 from pathlib import Path
 
@@ -17,7 +18,6 @@ ASPECT_RANGE = (1.8, 2.2)
 CHANNEL_MAX_UM = 12.0
 CHAIN_MAX = 1300
 SKEW_MAX_PS = 30.0
-IR_LIMITS = {"nlm_tile": 0.8, "nlm_top": 1.6}
 PIN_SIDES = [("hist_", "south"), ("cfg_", "south"), ("pwr_", "south"), ("scan_", "south"),
              ("out_", "north"), ("pt_in_", "west"), ("pt_out_", "east")]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -259,8 +259,14 @@ def main():
         else:
             not_measured(f"pass-through port registers, {corner}", "no pass-through line")
 
-    # Read the static drop of each level from its sign-off report
-    for level, limit in IR_LIMITS.items():
+    # Read the static drop of each level from its sign-off report, against
+    # the bar of its limits file
+    for level in ("nlm_tile", "nlm_top"):
+        limits = Path("signoff") / f"{level}.limits.toml"
+        limit = tomllib.loads(limits.read_text()).get("limits", {}).get("ir_drop_pct")
+        if limit is None:
+            not_measured(f"{level} static IR drop", f"no ir_drop_pct in {limits}")
+            continue
         path = build / "signoff" / level / "report.json"
         if not path.exists():
             not_measured(f"{level} static IR drop", f"no {path}")
