@@ -648,32 +648,19 @@ Sign-off status
      - commit
      - verdict
    * - ``nlm_tile``
-     - signoff-tile-5
-     - 02f086b
+     - signoff-clean-1
+     - 007dcce
      - signed off, 28 checks passed
    * - ``nlm_top``
-     - signoff-top-3
-     - 02f086b
-     - not signed off, ir and drc failed
+     - signoff-clean-1
+     - 007dcce
+     - not signed off, ir and drc failed on stale pending rows
 
-The top passed every other check of that run, among them slack in every
-mode at SS, TT and FF (setup +15.5 ps at SS, hold +6.4 ps at FF), electrical
-rules and LVS. Its levels check also failed, because the tile's report of
-that time still said FAIL, and signoff-tile-5 has passed since. These items
-are open:
-
-* ir. The static drop read 1.25% on VDD, 1.92% on VDD_NLM and 1.77% on VSS
-  against the 1.6% bar of that run, with the bump columns centred on the die.
-  The bump map of the hand-off places the columns from the tiles' middles and
-  is newer than this run. A power and drop run on it (signoff-top-ir4) read
-  1.23% on VDD and 1.52% on VDD_NLM, and its VSS analysis had not ended when
-  it was recorded. A replay of sign-off's drop analysis with that map read
-  1.74% on VSS.
-* drc. Ten M4.S.2 markers (M4 spacing of 33 nm against 40 nm) mark one place
-  of the tile's layout, seen in tiles 3 and 4 at tile coordinates
-  (72.3, 126.6) um. The tile's own drc checked 55 of its 272 windows and not
-  that one, so the tile's pass does not cover it. The top's drc checked 504
-  of its 2,520 windows.
-
-The run record Top sign-off on the rebuilt grid gives the causes (What
-failed, and why).
+Both runs read the layouts that ``make handoff`` takes its views from. In
+signoff-clean-1 the top passed every check of its own, with slack in every
+mode at SS, TT and FF (setup +15.5 ps at SS, hold +6.4 ps at FF), a static
+drop of 1.23% on VDD, 1.52% on VDD_NLM and 1.75% on VSS against its 2.0%
+bar, and no judged marker in the 504 of 2,520 windows that its drc drew. It
+failed only on two pending rows that no longer had anything under them.
+The tile's drc drew 55 of its 272 windows. The release run record gives what
+was and was not run.

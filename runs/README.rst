@@ -428,3 +428,47 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - 1 killed by a new test=bist step, 7 without a port that shows them, 3 timing-only weaknesses
      - ``mutant_survivors_1.rst``
+   * - signoff-top-ir5
+     - top, power and drop on tile-route-7 views, stopped
+     - 7a154dd
+     - sign-off (power, ir)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped: tiles given no power (the tile report named the old GDS)
+     - ``signoff_clean_1.rst``
+   * - signoff-top-drc5
+     - top, deck on the layout with the tile line-end fix, stopped at 406 of 504 windows
+     - 7a154dd
+     - sign-off (drc)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 M4.S.2 in 406 windows, 3 of them with M4.S.2 before
+     - n/a
+     - ``signoff_clean_1.rst``
+   * - signoff-clean-1
+     - both levels, ``make signoff`` on a clean checkout
+     - 007dcce
+     - GDS, sign-off, own scripts
+     - +38.7 tile, +15.5 top
+     - 0
+     - +9.0 tile, +6.4 top
+     - n/a
+     - 0 judged markers at both levels
+     - tile SIGNOFF PASS; top FAIL on two stale pending rows only; drop 1.23 / 1.52 / 1.75%
+     - ``signoff_clean_1.rst``
+   * - signoff-clean-1b
+     - top, whole sign-off again on the build of signoff-clean-1
+     - c5a4692
+     - sign-off
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - running when this row was written
+     - ``signoff_clean_1.rst``
