@@ -652,9 +652,9 @@ Sign-off status
      - 007dcce
      - signed off, 28 checks passed
    * - ``nlm_top``
-     - signoff-clean-1
-     - 007dcce
-     - not signed off, ir and drc failed on stale pending rows
+     - signoff-clean-1b
+     - c5a4692
+     - signed off, 29 checks passed
 
 Both runs read the layouts that ``make handoff`` takes its views from. In
 signoff-clean-1 the top passed every check of its own, with slack in every

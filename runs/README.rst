@@ -465,10 +465,10 @@ used; a run on work that was committed later names the commit that holds it.
      - top, whole sign-off again on the build of signoff-clean-1
      - c5a4692
      - sign-off
-     - n/a
+     - +15.5
      - 0
+     - +6.4
      - n/a
-     - n/a
-     - n/a
-     - running when this row was written
+     - 0 judged markers
+     - SIGNOFF PASS
      - ``signoff_clean_1.rst``

@@ -28,12 +28,12 @@ The release runs used a fresh clone of the repository with an empty
        SRAM data faults refused
    * - ``signoff run signoff/nlm_top.toml --record -j 14`` (signoff-clean-1b)
      - c5a4692
-     - from 20:52
-     - not ended when this record was written
+     - from 20:52, 91 min
+     - SIGNOFF PASS
    * - ``make check-targets`` on the build of signoff-clean-1b
      - c5a4692
      - under 1 min
-     - not run yet
+     - all 16 targets met, and the bad case refused
 
 Commit c5a4692 differs from 007dcce only in the pending list, the target
 check's drop bars, the BIST netlist target, the tile's picture rule and
@@ -46,7 +46,8 @@ Verdict lines:
 .. code-block:: text
 
    SIGNOFF PASS nlm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL nlm_top (not signed off): 27 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL nlm_top (not signed off): 27 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record   (signoff-clean-1)
+   SIGNOFF PASS nlm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record   (signoff-clean-1b)
 
 Exit criteria
 -------------
@@ -57,7 +58,9 @@ Exit criteria
    * - criterion
      - result
    * - SIGNOFF PASS at both levels from one ``make signoff``
-     - not met: the top failed on two stale pending rows in signoff-clean-1
+     - not met in one run: the tile passed in signoff-clean-1, and the top
+       passed in signoff-clean-1b on the same build after two stale pending
+       rows had failed it in signoff-clean-1
    * - four-state bypass with every tile output unknown and a power cycle
      - passed in ``make test``: 3,840 raw and 3,840 denoised histograms,
        38,249 pass-through cycles, two power-ups and a power-down

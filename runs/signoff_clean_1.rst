@@ -183,4 +183,16 @@ signoff-clean-1b
 ----------------
 
 The top's second whole run (``signoff run signoff/nlm_top.toml --record -j 14``,
-from 20:52) had not ended when this record was written.
+from 20:52, 91 min) on the same build, after the pending rows were removed:
+
+.. code-block:: text
+
+   SIGNOFF PASS nlm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal signoff-clean-1's (+15.5 ps setup at SS, +6.4 ps hold at FF,
+274.0 mW), except for the drop, which read VDD 1.23%, VDD_NLM 1.51% and VSS
+1.76%, and ir and drc, which now pass with no judged marker in the same 504
+windows. The target check on its build then met all 16 targets, and
+``make handoff HANDOFF_RUN=signoff-clean-1b`` rewrote the manifest with both
+reports saying PASS.
+
