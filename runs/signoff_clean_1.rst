@@ -1,5 +1,5 @@
 Whole sign-off from a clean checkout (signoff-clean-1)
-=====================================================
+======================================================
 
 ``make signoff`` ran on a fresh clone of commit 007dcce with an empty
 ``build/``, 8 layout threads and ``signoff run --record -j 12``, from 18:17
