@@ -43,9 +43,9 @@ from the west edge, 7.020 um from the east edge and 5.130 um from the south
 and north edges. The top routes on M2 to M7 and crosses the tiles on M7 only.
 Its abstract obstructs M1 to M7 over the whole outline, so the layers above
 M7 are free for your routes and for the connections from the bumps down to
-the top's M7 supply straps. At the south and north edges the M7 supply straps
-reach 9 nm past the outline and the obstructions 23 nm, so keep that
-clearance if you abut the block there.
+the top's M7 supply straps. Every shape of the GDS and every pin and
+obstruction of the abstract lies inside the outline, so you can abut the
+block on any edge. The hand-off checks fail on any shape past it.
 
 The 836 signal pins sit on the four edges:
 

@@ -503,6 +503,13 @@ and north ports. The bumps are a 50 um
 array whose sites are VDD, VDD_NLM or VSS: VDD_NLM and VSS over the tile
 rows, VDD and VSS over the spine.
 
+Nothing of the top may reach past its outline, so that the block can abut
+its neighbours or sit on a placement grid. The rows therefore stop one row
+(0.27 um) inside the south and north edges, because a row on the edge puts
+half of its 18 nm rail, and the rails of its cells, past the die. The grid
+script trims any supply shape that still crosses the edge and stops on a
+via that does.
+
 Budgets
 -------
 

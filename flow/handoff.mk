@@ -208,19 +208,24 @@ $(HANDOFF_CHECKS)/sim_nlm_top.log: $(HANDOFF_TOP)/nlm_top.v $(HANDOFF_TILE)/nlm_
 	@echo "handoff: nlm_top netlist compiled with the tile netlist and the SRAM models"
 
 # GDS, with the SRAMs as black boxes in both levels
-$(HANDOFF_CHECKS)/gds_nlm_tile.rpt: $(HANDOFF_TILE)/nlm_tile.gds flow/handoff/check_gds.py
+# Outline of a level, from its abstract
+handoff_outline = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(1))
+
+$(HANDOFF_CHECKS)/gds_nlm_tile.rpt: $(HANDOFF_TILE)/nlm_tile.gds $(HANDOFF_TILE)/nlm_tile.lef flow/handoff/check_gds.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@klayout -zz -r flow/handoff/check_gds.py -rd gds=$< -rd top=nlm_tile -rd black_boxes="$(MACROS)" -rd report=$@ \
+		-rd outline="$(call handoff_outline,$(HANDOFF_TILE)/nlm_tile.lef)" \
 		> $(HANDOFF_LOGS)/check_gds_nlm_tile.log 2>&1; status=$$?; grep '^handoff' $(HANDOFF_LOGS)/check_gds_nlm_tile.log; exit $$status
 
-$(HANDOFF_CHECKS)/gds_nlm_top.rpt: $(HANDOFF_TOP)/nlm_top.gds flow/handoff/check_gds.py
+$(HANDOFF_CHECKS)/gds_nlm_top.rpt: $(HANDOFF_TOP)/nlm_top.gds $(HANDOFF_TOP)/nlm_top.lef flow/handoff/check_gds.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@klayout -zz -r flow/handoff/check_gds.py -rd gds=$< -rd top=nlm_top -rd blocks=nlm_tile:8 -rd black_boxes="$(MACROS)" -rd report=$@ \
+		-rd outline="$(call handoff_outline,$(HANDOFF_TOP)/nlm_top.lef)" \
 		> $(HANDOFF_LOGS)/check_gds_nlm_top.log 2>&1; status=$$?; grep '^handoff' $(HANDOFF_LOGS)/check_gds_nlm_top.log; exit $$status
 
 # The checks must refuse a top abstract cut off before its supply pins, the
-# same abstract closed without them, and a tile SPEF with one loaded net taken
-# out, each for that reason
+# same abstract closed without them, one with an obstruction past its
+# outline, and a tile SPEF with one loaded net taken out, each for that reason
 HANDOFF_CASES := $(HANDOFF_OUT)/cases
 
 # $(1): abstract, $(2): name of the case, $(3): pattern of the expected fault
@@ -244,6 +249,8 @@ handoff-case: $(HANDOFF_TOP)/nlm_top.lef $(HANDOFF_TOP)/nlm_top_func_slow.lib $(
 		$(HANDOFF_CASES)/truncated.lef $(HANDOFF_CASES)/unpowered.lef
 	$(call handoff_abstract_case,$(HANDOFF_CASES)/truncated.lef,truncated,FAIL nlm_top LEF .* not read)
 	$(call handoff_abstract_case,$(HANDOFF_CASES)/unpowered.lef,unpowered,FAIL nlm_top supply pin VDD missing)
+	python3 tests/cases/handoff_outside_outline/grow_obstruction.py $(HANDOFF_TOP)/nlm_top.lef $(HANDOFF_CASES)/outside.lef
+	$(call handoff_abstract_case,$(HANDOFF_CASES)/outside.lef,outside,FAIL nlm_top obstruction on .* reaches past the outline)
 	python3 tests/cases/handoff_spef_missing_net/drop_net.py $(HANDOFF_TILE)/nlm_tile_SS.spef $(HANDOFF_CASES)/nlm_tile_SS.spef
 	@if (export CHECK_CELL=nlm_tile CHECK_LEFS="$(HANDOFF_TILE_LEFS)" CHECK_LIBS="$(HANDOFF_TILE_TIMING_LIBS)" \
 		CHECK_NETLIST=$(HANDOFF_TILE)/nlm_tile.v CHECK_SPEF=$(HANDOFF_CASES)/nlm_tile_SS.spef \

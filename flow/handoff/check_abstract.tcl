@@ -26,6 +26,7 @@ if {$master eq "NULL"} {
     set height [$master getHeight]
     lappend lines [format "outline %.3f x %.3f um, class %s" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [$master getType]]
     set sides [dict create]
+    set outside {}
     set placement [dict create]
     set supplies [dict create]
     foreach term [$master getMTerms] {
@@ -39,6 +40,12 @@ if {$master eq "NULL"} {
         if {![llength $shapes]} {
             lappend faults "pin $name has no shape"
             continue
+        }
+        foreach shape $shapes {
+            lassign $shape layer x0 y0 x1 y1
+            if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+                lappend outside "pin $name on $layer"
+            }
         }
         if {[$term getSigType] in {POWER GROUND}} {
             dict set supplies $name [list [$term getSigType] [lsort -unique [lmap shape $shapes {lindex $shape 0}]] [llength $shapes]]
@@ -83,8 +90,18 @@ if {$master eq "NULL"} {
     # Obstructions
     set blocked [dict create]
     foreach box [$master getObstructions] {
-        dict incr blocked [[$box getTechLayer] getName]
+        set layer [[$box getTechLayer] getName]
+        dict incr blocked $layer
+        if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height} {
+            lappend outside "obstruction on $layer"
+        }
     }
+
+    # Nothing may lie past the outline, where it would meet an abutting block
+    foreach shape [lsort -unique $outside] {
+        lappend faults "$shape reaches past the outline"
+    }
+    lappend lines "shapes past the outline: [llength $outside]"
     if {![dict size $blocked]} {
         lappend faults "abstract has no obstructions"
     }

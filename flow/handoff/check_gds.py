@@ -10,6 +10,7 @@ top_name = names["top"]
 report_file = names["report"]
 blocks = dict(item.split(":") for item in names.get("blocks", "").split())
 black_boxes = names.get("black_boxes", "").split()
+outline = [float(value) for value in names.get("outline", "").split()]
 
 faults = []
 lines = []
@@ -29,6 +30,15 @@ if top is not None:
     box = top.dbbox()
     lines.append(f"top cell {top_name}: {box.width():.3f} x {box.height():.3f} um from ({box.left:.3f}, {box.bottom:.3f}), "
                  f"{layout.cells()} cells, {len(list(layout.layer_indexes()))} layers")
+
+    # Every shape within the abstract's outline
+    if len(outline) != 2:
+        faults.append("no outline given to hold the layout to")
+    elif box.left < -1e-6 or box.bottom < -1e-6 or box.right > outline[0] + 1e-6 or box.top > outline[1] + 1e-6:
+        faults.append(f"layout reaches ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um, "
+                      f"past the outline of {outline[0]:.3f} x {outline[1]:.3f} um")
+    else:
+        lines.append(f"layout within the outline of {outline[0]:.3f} x {outline[1]:.3f} um")
 
     # Blocks placed the expected number of times, each with its own layout
     for name, expected in blocks.items():

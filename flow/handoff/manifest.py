@@ -203,9 +203,9 @@ Notes
   test_mode = 0) and, in bypass, scan_out[63:0] (tile clamps closed).
 - The top's abstract carries its supply pins as write_abstract_lef gives
   them (VDD, VDD_NLM and VSS on M7, with their M1, M2 and M6 shapes), so no
-  pin was added. Every layer up to M7 is blocked over the whole die. The M7
-  straps and the obstructions reach up to 23 nm past the outline, as the
-  straps do in the layout.
+  pin was added. Every layer up to M7 is blocked over the whole die. No
+  shape, pin or obstruction lies past the outline, in the abstract or in
+  the GDS.
 - Both GDS files hold the SRAMs (fakeram_256x128, fakeram7_256x32) as empty
   black boxes: the kit has no SRAM layout, so the SRAMs' own layout must be
   merged before mask data.

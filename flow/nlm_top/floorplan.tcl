@@ -47,9 +47,11 @@ set die_height [snap [expr {$north_top + $settings(edge_y_um)}] $row_height]
 puts [format "\[stage\] floorplan: die %.3f x %.3f um, tile %.3f x %.3f um, spine %.2f to %.2f um" \
     $die_width $die_height $tile_width $tile_height $spine_y0 $spine_y1]
 
+# Keep the rows one row inside the south and north edges. A row on the edge
+# puts half of its 18 nm supply rail, and the cells' own rails, past the die.
 initialize_floorplan -site $settings(site) \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Place the tiles: south row upright, north row flipped about x so that every pin edge faces the spine

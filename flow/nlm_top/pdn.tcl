@@ -234,4 +234,58 @@ foreach zone $channel_zones {
 cut_m7 $block VDD_NLM $mouth_zones
 cut_m7 $block VSS $mouth_zones
 
+# Trim every supply shape and pin to the die. The grid draws the M7 straps
+# 9 nm past the south and north edges, which would put metal of the block,
+# and its abstract's obstructions, outside its outline.
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set trimmed 0
+foreach net_name {VDD VDD_NLM VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            lassign $die_box dx0 dy0 dx1 dy1
+            set x0 [expr {max([$shape xMin], $dx0)}]
+            set y0 [expr {max([$shape yMin], $dy0)}]
+            set x1 [expr {min([$shape xMax], $dx1)}]
+            set y1 [expr {min([$shape yMax], $dy1)}]
+            if {$x0 == [$shape xMin] && $y0 == [$shape yMin] && $x1 == [$shape xMax] && $y1 == [$shape yMax]} continue
+            if {[$shape isVia]} {
+                error "power grid: $net_name via at ([$shape xMin] [$shape yMin]) lies past the die"
+            }
+            set layer [$shape getTechLayer]
+            set wire_type [$shape getWireShapeType]
+            odb::dbSBox_destroy $shape
+            if {$x1 > $x0 && $y1 > $y0} {
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $wire_type
+            }
+            incr trimmed
+        }
+    }
+
+    # Pins
+    set term [$block findBTerm $net_name]
+    set boxes {}
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $term]
+    foreach entry $boxes {
+        lassign $entry layer x0 y0 x1 y1
+        lassign $die_box dx0 dy0 dx1 dy1
+        set x0 [expr {max($x0, $dx0)}]
+        set y0 [expr {max($y0, $dy0)}]
+        set x1 [expr {min($x1, $dx1)}]
+        set y1 [expr {min($y1, $dy1)}]
+        if {$x1 > $x0 && $y1 > $y0} {
+            odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+        }
+    }
+    $pin setPlacementStatus FIRM
+}
+puts "\[stage\] power grid: $trimmed supply shapes trimmed to the die"
+
 puts "\[stage\] power grid built"
