@@ -472,3 +472,25 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers
      - SIGNOFF PASS
      - ``signoff_clean_1.rst``
+   * - top-outline-1
+     - top with the rows inside the outline, ``--only`` on every recorded figure with ``--record``
+     - 3240549
+     - sign-off (partial)
+     - +24.4
+     - 0
+     - +5.4
+     - n/a
+     - not run
+     - 21 checks passed; drop 1.40 / 1.51 / 1.74%; nothing past the outline
+     - ``top_outline_1.rst``
+   * - signoff-tile-6
+     - tile, whole sign-off on the build of top-outline-1
+     - 3240549
+     - sign-off
+     - +38.7
+     - 0
+     - +9.0
+     - n/a
+     - 0 judged markers in 55 windows
+     - SIGNOFF PASS
+     - ``top_outline_1.rst``
