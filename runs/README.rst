@@ -494,3 +494,14 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers in 55 windows
      - SIGNOFF PASS
      - ``top_outline_1.rst``
+   * - ci-2
+     - CI (``.ci/run``) on a fresh clone, with ``CI=true`` and an empty HOME; the top's mutants beside the tile's steps
+     - 4f01249
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 steps passed in 11 min 50 s (was 30 min at 31f819f); the top's mutants 700 s with 7 jobs, the other steps 7 min; two tile drc runs and bench work shared the 15 cores
+     - none
