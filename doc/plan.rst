@@ -180,7 +180,9 @@ All of it runs on ``clk_core`` but the pass-through and the register port.
 5. Pass-through on ``clk_isp``: four register stages of 257 bits at about 0,
    1/3, 2/3 and the whole die width.
 6. Register file and power controller on ``cfg_clk``, BIST control on
-   ``clk_core``.
+   ``clk_core``. A core reset ends any BIST and clears ``BIST_DONE``, which
+   then stays 0 until a later BIST finishes. A start refused while the tiles
+   are off runs no BIST.
 
 Tile pipeline
 ~~~~~~~~~~~~~
