@@ -1117,6 +1117,9 @@ module nlm_tb;
     cfg_write(ADDR_CTRL, 32'h1);
     wait_status(ST_PWR_TIMEOUT, 1'b1);
     if (pwr_req !== 1'b0) fail("pwr_req high after a power-down timeout");
+
+    // The board drops pwr_ack about 1 us after the timeout, so the sequencer is still busy.
+    expect_read(ADDR_STATUS, 32'h1 << ST_PWR_BUSY, 32'h1 << ST_PWR_BUSY);
     wait_status(ST_RAIL_ON, 1'b0);
     wait_status(ST_PWR_BUSY, 1'b0);
     cfg_write(ADDR_STATUS, 32'h1 << ST_PWR_TIMEOUT);
@@ -1545,6 +1548,9 @@ module nlm_tb;
         end
         if (!data[ST_BIST_BUSY] && !data[ST_BIST_DONE] && !data[ST_BIST_REFUSED]) begin
           fail($sformatf("BIST start lost to rst_core_n in cycle %0d: STATUS %08h", k, data));
+        end
+        if (data[ST_BIST_REFUSED] && data[ST_BIST_DONE]) begin
+          fail($sformatf("BIST_DONE survived rst_core_n in cycle %0d: STATUS %08h", k, data));
         end
         if (data[ST_BIST_REFUSED]) cfg_write(ADDR_STATUS, 32'h1 << ST_BIST_REFUSED);
       end
