@@ -472,3 +472,135 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers
      - SIGNOFF PASS
      - ``signoff_clean_1.rst``
+   * - bindprobe
+     - tile, design check with a trial bind into the fetch unit
+     - 298a38b
+     - design
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fail bench/inside at the bind
+     - ``mutant_survivors_2.rst``
+   * - tile_dbc
+     - tile, design, bench and coverage before the mutant draws
+     - 298a38b
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; runs 15.5 s, lines 99.3%, branches 99.5%
+     - ``mutant_survivors_2.rst``
+   * - top_dbc
+     - top, design, bench and coverage before the mutant draws
+     - 298a38b
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; runs 15.2 s, lines 98.7%, branches 98.8%
+     - ``mutant_survivors_2.rst``
+   * - tile_mut
+     - tile, sign-off mutants, default seed
+     - 298a38b
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 28 of 30, control 18 of 20
+     - ``mutant_survivors_2.rst``
+   * - tile_mut_s7
+     - tile, sign-off mutants, seed 7
+     - 298a38b
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 27 of 30, control 17 of 20
+     - ``mutant_survivors_2.rst``
+   * - top_mut
+     - top, sign-off mutants, default seed
+     - 298a38b
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 29 of 30, control 16 of 20
+     - ``mutant_survivors_2.rst``
+   * - top_mut_s7
+     - top, sign-off mutants, seed 7
+     - 298a38b
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed; 23 of 30 (at least 85%), control 14 of 20
+     - ``mutant_survivors_2.rst``
+   * - tile_dbc2
+     - tile, design, bench and coverage with the new checks
+     - 1089064
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; runs 15.8 s, lines 99.3%, branches 99.5%
+     - ``mutant_survivors_2.rst``
+   * - top_dbc2
+     - top, design, bench and coverage with the new checks
+     - 1089064
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; runs 16.0 s, lines 98.7%, branches 98.8%
+     - ``mutant_survivors_2.rst``
+   * - tile_gatesim
+     - tile, gatesim of the new bench on the synthesized and final netlists
+     - 1089064
+     - gatesim
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 24 of 24 items
+     - ``mutant_survivors_2.rst``
+   * - top_mut_2
+     - top, sign-off mutants, default seed, new checks
+     - 1089064
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 29 of 30, control 16 of 20
+     - ``mutant_survivors_2.rst``
+   * - top_mut_s7_2
+     - top, sign-off mutants, seed 7, new checks
+     - 1089064
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed; 25 of 30 (at least 85%), control 14 of 20
+     - ``mutant_survivors_2.rst``
