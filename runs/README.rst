@@ -637,3 +637,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - failed; 25 of 30 (at least 85%), control 14 of 20
      - ``mutant_survivors_2.rst``
+   * - tile-drc-seeds-1
+     - tile, drc alone with seeds 1 to 10 on the layout of signoff-tile-6
+     - 3240549
+     - sign-off (drc)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers; 157 of 272 windows drawn over 11 draws
+     - all ten passed; windows over the SRAMs never drawn
+     - ``tile_drc_seeds_1.rst``
