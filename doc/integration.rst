@@ -18,7 +18,8 @@ Outline
 Top
 ~~~
 
-The top is a block of 694.116 x 351.270 um, with its core equal to its die.
+The top is a block of 694.116 x 351.270 um. Its rows stop 0.27 um inside the
+south and north edges, so that no rail reaches past the die.
 It is drawn in its own orientation (R0) with the origin at the lower left
 corner, and every coordinate on this page is in that frame. The tiles stand
 in two rows of four beside an east-west spine, which runs from y = 155.52 to
@@ -339,9 +340,9 @@ are 0.4% in the tile and 2.0% in the top.
 
 The peak workload is the bench's workload run, in which every tile is busy at
 back-to-back row bursts and every pass-through bit toggles in every cycle, in
-mode func at SS. Sign-off puts it at 274.0 mW, of which 257.1 mW is in the
-eight tiles (32.14 mW each) and about 17.0 mW in the top's own logic. The 1.25 times peak
-load of the limit is therefore 342.5 mW. These power figures are estimates.
+mode func at SS. Sign-off puts it at 274.8 mW, of which 257.1 mW is in the
+eight tiles (32.14 mW each) and about 17.7 mW in the top's own logic. The 1.25 times peak
+load of the limit is therefore 343.5 mW. These power figures are estimates.
 The SRAMs have typical Liberty only, and 21.5 mW of each tile's 32.14 mW is
 SRAM power, with 1.2 mW added to each 256x128 to reach its specified 4.0 mW
 (the plan, Power). The activity comes from a run without cell delays, so
@@ -648,19 +649,20 @@ Sign-off status
      - commit
      - verdict
    * - ``nlm_tile``
-     - signoff-clean-1
-     - 007dcce
-     - signed off, 28 checks passed
+     - signoff-clean-2
+     - 09209ec
+     - signed off with the release bars, 29 checks passed
    * - ``nlm_top``
-     - signoff-clean-1b
-     - c5a4692
-     - signed off, 29 checks passed
+     - signoff-clean-2
+     - 09209ec
+     - signed off with the release bars, 30 checks passed
 
-Both runs read the layouts that ``make handoff`` takes its views from. In
-signoff-clean-1 the top passed every check of its own, with slack in every
-mode at SS, TT and FF (setup +15.5 ps at SS, hold +6.4 ps at FF), a static
-drop of 1.23% on VDD, 1.52% on VDD_NLM and 1.75% on VSS against its 2.0%
-bar, and no judged marker in the 504 of 2,520 windows that its drc drew. It
-failed only on two pending rows that no longer had anything under them.
-The tile's drc drew 55 of its 272 windows. The release run record gives what
-was and was not run.
+Both levels passed in one ``make signoff`` on a clean checkout, and
+``make handoff`` took its views from that run's layouts. The top passed with
+slack in every mode at SS, TT and FF (setup +24.4 ps at SS, hold +5.4 ps at
+FF), a static drop of 1.40% on VDD, 1.51% on VDD_NLM and 1.74% on VSS
+against its 2.0% bar, and no judged marker in the 504 of 2,520 windows that
+its drc drew. The tile's drc drew 55 of its 272 windows in that run, and ten
+more draws of it reached 157 windows, all clean. The windows over the tile's
+SRAMs were never drawn. The release run record gives what was and was not
+run.

@@ -648,3 +648,14 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers; 157 of 272 windows drawn over 11 draws
      - all ten passed; windows over the SRAMs never drawn
      - ``tile_drc_seeds_1.rst``
+   * - signoff-clean-2
+     - both levels, ``make signoff`` on a clean checkout with the release bars
+     - 09209ec
+     - GDS, sign-off, own scripts
+     - +38.7 tile, +24.4 top
+     - 0
+     - +9.0 tile, +5.4 top
+     - n/a
+     - 0 judged markers at both levels
+     - SIGNOFF PASS at both levels with ``--release``; every own script passed; drop 1.40 / 1.51 / 1.74%; 1 h 03 min
+     - ``signoff_clean_2.rst``

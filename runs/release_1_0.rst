@@ -1,53 +1,74 @@
 Release 1.0
 ===========
 
-The release runs used a fresh clone of the repository with an empty
-``build/``, on this machine, 8 layout threads and ``-j 12`` for sign-off.
+Release 1.0 is commit 09209ec. Its sign-off is one ``make signoff`` on a
+fresh clone of that commit, with an empty ``build/`` linked to a new folder,
+an empty HOME, 8 layout threads and the release bars
+(``SIGNOFF_FLAGS="--release -j 14"``). The commits after it add run records,
+the integration notes' figures and one pending row of the project's own, and
+change nothing that the build reads.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - commit
-     - time
+     - time (UTC)
      - result
-   * - ``make signoff`` (signoff-clean-1)
-     - 007dcce
-     - 18:17 to 20:48, 2 h 31 min
-     - tile SIGNOFF PASS; top SIGNOFF FAIL on two stale pending rows; target
-       check FAIL on its old drop bars; every other part passed
-   * - ``make handoff HANDOFF_RUN=signoff-clean-1`` and ``make handoff-case``
-     - c5a4692
-     - 1 min and 1 min
-     - every view of both levels built and read back; three bad views
-       refused
-   * - ``make nlm_top-bist-netlist nlm_top-bist-netlist-case``
-     - c5a4692
-     - 3 min
-     - BIST of all 48 SRAMs passed on the final netlists of both levels; two
-       SRAM data faults refused
-   * - ``signoff run signoff/nlm_top.toml --record -j 14`` (signoff-clean-1b)
-     - c5a4692
-     - from 20:52, 91 min
-     - SIGNOFF PASS
-   * - ``make check-targets`` on the build of signoff-clean-1b
-     - c5a4692
+   * - ``make signoff`` with the release bars (signoff-clean-2)
+     - 09209ec
+     - 03:40:57 to 04:44:19, 1 h 03 min
+     - SIGNOFF PASS at ``nlm_tile`` and ``nlm_top``, every own script
+       passed
+   * - ``make handoff HANDOFF_RUN=signoff-clean-2`` in the same clone
+     - 09209ec
+     - 54 s
+     - every view of both levels built and read back; MANIFEST names the
+       run, the commit with a clean tree and both PASS reports
+   * - ``make handoff-case`` in the same clone
+     - 09209ec
      - under 1 min
-     - all 16 targets met, and the bad case refused
+     - four bad views refused (truncated and unpowered abstracts, an
+       obstruction past the outline, a SPEF with a net missing)
 
-Commit c5a4692 differs from 007dcce only in the pending list, the target
-check's drop bars, the BIST netlist target, the tile's picture rule and
-records, so the layouts of signoff-clean-1 stand for both. The parts of
-``make signoff`` and their times are in the record Whole sign-off from a
-clean checkout.
-
-Verdict lines:
+Verdict lines, both with the release bars:
 
 .. code-block:: text
 
-   SIGNOFF PASS nlm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   SIGNOFF FAIL nlm_top (not signed off): 27 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, faults, record   (signoff-clean-1)
-   SIGNOFF PASS nlm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record   (signoff-clean-1b)
+   SIGNOFF PASS nlm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nlm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A release run cannot write the record, so the record that both runs
+compared with was written beforehand on the same layouts: the tile's by
+signoff-clean-1 (its layout has not changed since, and signoff-tile-6 on
+3240549 matched all 16 figures), the top's by top-outline-1 on 3240549. Both
+release runs matched every recorded figure.
+
+The parts of ``make signoff``, their times and a comparison with
+signoff-clean-1 are in the record Release sign-off from a clean checkout.
+
+Work that the release holds
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - record
+   * - the top's rows stop one row inside the south and north edges, so
+       that no shape of the top lies past its outline, and the hand-off
+       checks fail on any that does
+     - Top outline
+   * - the bench checks ``STATUS.PWR_BUSY`` during a power-down timeout and
+       ``BIST_DONE`` after a core reset, and the survivors of four mutant
+       draws have their reasons
+     - Mutant survivors of the bench (mutants-3)
+   * - CI runs the top's mutants beside the tile's steps: 11 min 50 s on a
+       fresh clone of 4f01249, against 30 min before
+     - runs table, ci-2
+   * - the tile's drc was run with ten more seeds: 157 of 272 windows in
+       all, no judged marker
+     - Tile DRC over more windows
 
 Exit criteria
 -------------
@@ -58,32 +79,36 @@ Exit criteria
    * - criterion
      - result
    * - SIGNOFF PASS at both levels from one ``make signoff``
-     - not met in one run: the tile passed in signoff-clean-1, and the top
-       passed in signoff-clean-1b on the same build after two stale pending
-       rows had failed it in signoff-clean-1
+     - met in signoff-clean-2
+   * - ``signoff run --release`` on both levels
+     - met: the release bars were applied to both sign-off parts of
+       signoff-clean-2
    * - four-state bypass with every tile output unknown and a power cycle
-     - passed in ``make test``: 3,840 raw and 3,840 denoised histograms,
-       38,249 pass-through cycles, two power-ups and a power-down
+     - passed in ``make test`` within signoff-clean-2
    * - BIST of all 48 SRAMs on the final netlists of both levels
      - passed (gatesim of each level, and the routed top with the routed
-       tile in all eight tiles)
+       tile in all eight tiles), with two SRAM data faults refused
    * - scan shift of every chain of the final tile and top
      - passed: 9,166 bits on 8 chains, and 82,746 bits on 70 chains with
        pwr_req 1 in all 4,533 samples
-   * - ``signoff run --release`` on both levels
-     - not run
+   * - hand-off views built from the release run
+     - met
 
-What was not run
-----------------
+What was not run or stays open
+------------------------------
 
-* ``signoff run --release`` was run at neither level. A whole run takes
-  36 min for the tile and 96 min for the top, and the session had no room
-  for both after the top's second run. The pending list then holds only the
-  project's own row of three mutant survivors that change only timing.
-* Sign-off's drc draws a sample of windows: 55 of the tile's 272 and 504 of
-  the top's 2,520. The tile's line-end query covers every M4 line end at a
-  supply pad, which was the one class of marker found.
-* CI was run as a dry run on a fresh clone at commit 31f819f, which has
-  everything of the release but the BIST netlist target, the pending list
-  and the target check's bars: it passed in 30 min, while the top's
-  sign-off ran beside it.
+* No separate ``signoff run --release`` was made with its own output
+  folder. The release bars were applied inside the clean run, which gave
+  the verdicts above.
+* ``signoff/pending`` holds two rows of the project's own, which the
+  release bars do not judge. ``mutant_survivors`` lists survivors that no
+  port of the design shows, and the top's seed-7 draw, which catches 25 of
+  30 with the new checks, one short of its bar (sign-off judges the usual
+  draw, which catches 29 of 30). ``tile_drc_coverage`` lists the 115 tile
+  windows, mostly over the SRAM banks, that no draw of the deck reached.
+* Sign-off's drc drew 55 of the tile's 272 windows and 504 of the top's
+  2,520 in the release run.
+* CI was dry-run on a fresh clone of 4f01249, which holds the new CI script
+  but not the two new bench checks. Sign-off's bench, coverage and mutants
+  passed with those checks in the release run.
+* Power and static drop rest on the SRAMs' typical-only models.
