@@ -1,5 +1,5 @@
 Release sign-off from a clean checkout (signoff-clean-2)
-=======================================================
+========================================================
 
 ``make signoff`` ran on a fresh clone of commit 09209ec with an empty
 ``build/`` (a link to a new folder), an empty HOME, 8 layout threads and
