@@ -659,3 +659,14 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers at both levels
      - SIGNOFF PASS at both levels with ``--release``; every own script passed; drop 1.40 / 1.51 / 1.74%; 1 h 03 min
      - ``signoff_clean_2.rst``
+   * - ci-3
+     - CI (``.ci/run``) on a fresh clone, with ``CI=true`` and an empty HOME, at the release records
+     - e049c5b
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 steps passed in 11 min 42 s; the top's mutants 699 s with 7 jobs; bench work shared the cores
+     - none

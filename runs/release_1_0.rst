@@ -108,7 +108,7 @@ What was not run or stays open
   windows, mostly over the SRAM banks, that no draw of the deck reached.
 * Sign-off's drc drew 55 of the tile's 272 windows and 504 of the top's
   2,520 in the release run.
-* CI was dry-run on a fresh clone of 4f01249, which holds the new CI script
-  but not the two new bench checks. Sign-off's bench, coverage and mutants
-  passed with those checks in the release run.
+* CI was dry-run on a fresh clone of e049c5b, which holds the release and
+  its records, with ``CI=true`` and an empty HOME: 8 steps passed in
+  11 min 42 s (run ci-3).
 * Power and static drop rest on the SRAMs' typical-only models.
