@@ -724,6 +724,11 @@ is high during the run. At the end ``bist_done`` rises and ``bist_fail[k]``
 is 1 if any read of SRAM ``k`` differed. The top resets the tile after
 taking the result.
 
+Every word is read both holding 0 and holding 1, so a data bit stuck at
+either value in any word sets the fail bit of its SRAM. The top copies the
+48 fail bits into ``BIST_FAIL0`` and ``BIST_FAIL1`` when ``BIST_DONE``
+rises, and they keep the result of the last finished BIST.
+
 Port timing
 -----------
 
