@@ -52,6 +52,7 @@
       "rtl/top/nlm_top_tile_power.sv",
       "rtl/top/nlm_top.sv",
       "model/nlm_model_pkg.sv",
+      "tb/models/nlm_sram_fault_pkg.sv",
       "tb/nlm_tb_pkg.sv",
       "tb/nlm_tb.sv"
     ],

@@ -74,6 +74,7 @@
     "top": "nlm_tb",
     "files": [
       "model/nlm_model_pkg.sv",
+      "tb/models/nlm_sram_fault_pkg.sv",
       "tb/nlm_tb_pkg.sv",
       "tb/nlm_tb.sv"
     ],

@@ -122,7 +122,7 @@ HANDOFF_TILE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 HANDOFF_TOP_LEFS  := $(TECH_LEF) $(CELL_LEFS) $(HANDOFF_TILE)/nlm_tile.lef
 HANDOFF_TILE_TIMING_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
 HANDOFF_TOP_TIMING_LIBS  := $(SLOW_LIBS) $(HANDOFF_TILE)/nlm_tile_slow.lib
-HANDOFF_SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+HANDOFF_SRAM_MODELS := tb/models/nlm_sram_fault_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 
 # Ports that carry no arc in a timing view: test_mode and scan_en are held by
 # case analysis in every mode, cfg_wdata[31:16] is never read, scan_in[7:0]

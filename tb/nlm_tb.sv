@@ -1524,6 +1524,28 @@ module nlm_tb;
     expect_read(ADDR_BIST_FAIL1, 32'h0);
     progress("BIST restarted while busy");
 
+    // a stuck read bit in every SRAM
+    nlm_sram_fault_pkg::read_bit0_stuck = 1'b1;
+    scoreboard.abort_begin();
+    cfg_write(ADDR_CTRL, 32'h100);
+    wait_status(ST_BIST_BUSY, 1'b1, 20);
+    wait_status(ST_BIST_DONE, 1'b1, 2000);
+    scoreboard.abort_end();
+    nlm_sram_fault_pkg::read_bit0_stuck = 1'b0;
+    expect_read(ADDR_BIST_FAIL0, 32'hffff_ffff);
+    expect_read(ADDR_BIST_FAIL1, 32'h0000_ffff);
+    progress("BIST found the stuck bit in all 48 SRAMs");
+
+    // a clean run clears the fail bits
+    scoreboard.abort_begin();
+    cfg_write(ADDR_CTRL, 32'h100);
+    wait_status(ST_BIST_BUSY, 1'b1, 20);
+    wait_status(ST_BIST_DONE, 1'b1, 2000);
+    scoreboard.abort_end();
+    expect_read(ADDR_BIST_FAIL0, 32'h0);
+    expect_read(ADDR_BIST_FAIL1, 32'h0);
+    progress("BIST passed again without the fault");
+
     // core reset in the first cfg cycles of a BIST start
     // A start that the core takes after the reset must show in STATUS, because the start stays in the
     // word until a transfer that holds it finishes.

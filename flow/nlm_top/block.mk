@@ -183,7 +183,7 @@ nlm_top-scan-shift-case: $(NLM_TOP_OUT)/eco/nlm_top.odb $(BUILD_DIR)/nlm_tile/ec
 # BIST of all 48 SRAMs through the bench, on the routed top with the routed
 # tile in all eight tiles and the project's SRAM models
 NLM_TOP_BIST_OUT    := $(NLM_TOP_OUT)/bist_netlist
-NLM_TOP_BIST_BENCH  := model/nlm_model_pkg.sv tb/nlm_tb_pkg.sv tb/nlm_tb.sv scripts/bist_netlist_watch.sv
+NLM_TOP_BIST_BENCH  := model/nlm_model_pkg.sv tb/models/nlm_sram_fault_pkg.sv tb/nlm_tb_pkg.sv tb/nlm_tb.sv scripts/bist_netlist_watch.sv
 NLM_TOP_BIST_MODELS := $(wildcard tb/models/*.sv)
 NLM_TOP_BIST_ARGS    = $(addprefix --bench ,$(NLM_TOP_BIST_BENCH)) $(addprefix --model ,$(NLM_TOP_BIST_MODELS)) \
 	--plusarg +test=bist --plusarg +period_ns=1.0

@@ -14,6 +14,9 @@ module fakeram7_256x32 (
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
+      if (nlm_sram_fault_pkg::read_bit0_stuck) begin
+        rd_out[0] <= 1'b1;
+      end
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end

@@ -31,6 +31,16 @@ def enum_variables(source):
     return names
 
 
+def constant_switches(source, work):
+    """A copy of a model package with its switches as constants, which synthesis can read"""
+    text = source.read_text()
+    if not re.search(r"^\s*package\b", text, re.M):
+        return source
+    copy = work / source.name
+    copy.write_text(re.sub(r"^(\s*)bit\s+(\w+\s*=)", r"\1localparam bit \2", text, flags=re.M))
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, help="repository root")
@@ -47,7 +57,7 @@ def main():
     stubs = work / "kit_stubs.sv"
     stubs.write_text(KIT_STUBS)
     sources = sorted((root / "rtl" / "tile").glob("*.sv")) + sorted((root / "rtl" / "lib").glob("*.sv"))
-    sources += sorted((root / "tb" / "models").glob("*.sv")) + [stubs]
+    sources += [constant_switches(source, work) for source in sorted((root / "tb" / "models").glob("*.sv"))] + [stubs]
     netlist = work / "tile_state.json"
     script = "read_slang --keep-hierarchy {} --top nlm_tile; proc; write_json {}".format(
         " ".join(str(s) for s in sources), netlist)
