@@ -659,3 +659,36 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers at both levels
      - SIGNOFF PASS at both levels with ``--release``; every own script passed; drop 1.40 / 1.51 / 1.74%; 1 h 03 min
      - ``signoff_clean_2.rst``
+   * - top_dbc3
+     - top, design, bench and coverage with the BIST fault check
+     - 1e36095
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; runs 23.9 s under load, lines 98.7%, branches 98.8%
+     - ``mutant_survivors_3.rst``
+   * - tile_dbc3
+     - tile, design, bench and coverage with the BIST fault check
+     - 1e36095
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; runs 24.6 s under load, lines 99.3%, branches 99.5%
+     - ``mutant_survivors_3.rst``
+   * - top_mut_s7_3
+     - top, sign-off mutants, seed 7, BIST fault check
+     - 1e36095
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 26 of 30 (at least 85%), control 14 of 20
+     - ``mutant_survivors_3.rst``
