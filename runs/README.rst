@@ -692,3 +692,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - passed; 26 of 30 (at least 85%), control 14 of 20
      - ``mutant_survivors_3.rst``
+   * - top_mut_3
+     - top, sign-off mutants, default seed, BIST fault check
+     - 1e36095
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 29 of 30, control 16 of 20
+     - ``mutant_survivors_3.rst``

@@ -131,12 +131,18 @@ output folder. Caught counts include runs that hung.
    * - ``top_mut_s7_3``
      - top, mutants, seed 7
      - passed; 26 of 30 (86.7%), control 14 of 20 (70.0%)
+   * - ``top_mut_3``
+     - top, mutants, default seed
+     - passed; 29 of 30 (96.7%), control 16 of 20 (80.0%)
 
 In ``top_mut_s7_3`` sign-off's own mutant build logged the same two lines
 for number 2 in ``test=bist``. The draw is the one of ``top_mut_s7_2``, so
 the count moves from 25 to 26 of 30, the bar. Its survivors are numbers 6,
 15, 21 and 24 of the full draw and 90, 93, 99, 101, 103 and 107 of the
-control draw, all answered in mutants-3.
+control draw, all answered in mutants-3. ``top_mut_3`` repeats the usual
+draw with the same count as ``top_mut_2`` and the same five survivors,
+among them ``nlm_tile_bist.sv:67`` in ``u_tile3``, which mutants-3 lists as
+one that no port shows. The fault check does not catch it.
 
 .. list-table::
    :header-rows: 1
