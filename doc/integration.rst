@@ -649,12 +649,12 @@ Sign-off status
      - commit
      - verdict
    * - ``nlm_tile``
-     - signoff-clean-2
-     - 09209ec
+     - signoff-clean-3
+     - 27cafac
      - signed off with the release bars, 29 checks passed
    * - ``nlm_top``
-     - signoff-clean-2
-     - 09209ec
+     - signoff-clean-3
+     - 27cafac
      - signed off with the release bars, 30 checks passed
 
 Both levels passed in one ``make signoff`` on a clean checkout, and

@@ -714,3 +714,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - passed; 29 of 30, control 16 of 20
      - ``mutant_survivors_3.rst``
+   * - signoff-clean-3
+     - both levels, ``make signoff`` on a clean checkout with the release bars, with the BIST fault check
+     - 27cafac
+     - GDS, sign-off, own scripts
+     - +38.7 tile, +24.4 top
+     - 0
+     - +9.0 tile, +5.4 top
+     - n/a
+     - 0 judged markers at both levels
+     - SIGNOFF PASS at both levels with ``--release``; every own script passed; 1 h 14 min
+     - ``signoff_clean_2.rst``

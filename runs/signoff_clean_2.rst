@@ -137,9 +137,52 @@ What the run does not cover
 
 * ``signoff/pending`` holds two rows of the project's own, which the release
   bars do not judge. One lists the mutant survivors that no port of the
-  design shows (``mutant_survivors_2.rst``), with the finding that the top's
-  seed-7 draw catches 25 of 30, one short of its bar. The other lists the
+  design shows (``mutant_survivors_2.rst``, ``mutant_survivors_3.rst``). In
+  signoff-clean-2 the bench still lacked the BIST fault check, with which
+  the top's seed-7 draw catches 26 of 30, its bar. The other lists the
   tile's drc windows that no seed draws (``tile_drc_seeds_1.rst``).
 * Sign-off's drc drew 55 of the tile's 272 windows and 504 of the top's
   2,520.
 * The power and drop figures rest on the SRAMs' typical-only models.
+
+Second run, with the BIST fault check (signoff-clean-3)
+-------------------------------------------------------
+
+The bench then gained a check that BIST finds a stuck read bit in all 48
+SRAMs (``mutant_survivors_3.rst``), which touched the bench, the SRAM models'
+file lists and the four-state script. ``make signoff`` ran again in the same
+way on a fresh clone of 27cafac, from 05:20:15 to 06:34:18 UTC (1 h 14 min),
+with mutant runs of the bench on the machine during the tile's part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result
+     - minutes
+   * - tile to GDS, top to GDS
+     - pass
+     - 1, 4
+   * - ``signoff run signoff/nlm_tile.toml --release -j 14``
+     - SIGNOFF PASS
+     - 17
+   * - ``signoff run signoff/nlm_top.toml --release -j 14``
+     - SIGNOFF PASS
+     - 47
+   * - flat timing, target check, scan shifts, BIST on the final netlists,
+       ``make test``
+     - pass
+     - 3, 0, 0, 0, 1, 1
+
+.. code-block:: text
+
+   SIGNOFF PASS nlm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nlm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff-all: pass
+
+Every figure of the results table above came out the same. The BIST run on
+the final netlists now also shows the stuck bit found in all 48 SRAMs
+(``BIST_FAIL0`` ffffffff, ``BIST_FAIL1`` 0000ffff) and a clean BIST after it.
+``make handoff HANDOFF_RUN=signoff-clean-3`` took 53 s in that clone, and
+``make handoff-case`` refused all four bad views. Its MANIFEST names commit
+27cafac with a clean tree and both PASS reports.
