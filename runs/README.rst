@@ -725,3 +725,14 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers at both levels
      - SIGNOFF PASS at both levels with ``--release``; every own script passed; 1 h 14 min
      - ``signoff_clean_2.rst``
+   * - ci-4
+     - CI (``.ci/run``) on a fresh clone, with ``CI=true`` and an empty HOME, at the records of release 1.0 (27cafac)
+     - ca89e80
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 steps passed in 11 min 29 s; the top's mutants 683 s with 7 jobs; nothing else on the machine
+     - none

@@ -113,8 +113,7 @@ What was not run or stays open
   windows, mostly over the SRAM banks, that no draw of the deck reached.
 * Sign-off's drc drew 55 of the tile's 272 windows and 504 of the top's
   2,520 in each release run.
-* CI was dry-run on a fresh clone of e049c5b, which holds signoff-clean-2's
-  release and its records, with ``CI=true`` and an empty HOME: 8 steps
-  passed in 11 min 42 s (run ci-3). A dry run on the final commit is in the
-  runs table.
+* CI was dry-run on a fresh clone of ca89e80, which holds release 1.0 and
+  its records, with ``CI=true`` and an empty HOME: 8 steps passed in
+  11 min 29 s (run ci-4).
 * Power and static drop rest on the SRAMs' typical-only models.
