@@ -63,3 +63,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Power and static drop over the steady window of the workload run: the
+# tiles computing rows 3 and 4 of the middle frame, the only rows whose 7x7
+# window lies inside the frame, with frame 2's rows 0 and 1 arriving at the
+# row burst and the pass-through toggling. The times come from
+# `make power-window` (runs/power_1_0.rst).
+[power]
+from_ns = 21158
+to_ns = 23716

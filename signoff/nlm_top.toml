@@ -122,3 +122,12 @@ reason = "configuration word held stable from the request toggle until its ackno
 scheme = "qualified"
 from = ["u_core_to_cfg.word_held"]
 reason = "status word held stable from the request toggle until its acknowledge, and taken by cfg_clk only on the synchronized request"
+
+# Power and static drop over the steady window of the workload run: the
+# tiles computing rows 3 and 4 of the middle frame, the only rows whose 7x7
+# window lies inside the frame, with frame 2's rows 0 and 1 arriving at the
+# row burst and the pass-through toggling. The times come from
+# `make power-window` (runs/power_1_0.rst).
+[power]
+from_ns = 21158
+to_ns = 23716
