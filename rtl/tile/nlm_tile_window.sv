@@ -76,6 +76,7 @@ module nlm_tile_window #(
 
   logic [8:0][23:0] staging;
   logic             column_ready;
+  logic             staging_clk;
 
   // window and pixel sequencing
   logic [8:0][8:0][23:0] window;
@@ -87,9 +88,9 @@ module nlm_tile_window #(
   logic       last_step;
   logic       window_free;
   logic       shift_now;
-  logic       rotate_left;
-  logic       rotate_right;
   logic       window_enable;
+  logic [2:0] column_offset;
+  logic [8:0][2:0][23:0] columns;
   logic       window_clk;
   logic       center_clk;
 
@@ -230,7 +231,14 @@ module nlm_tile_window #(
   end
 
   // staging column, registered straight after the bank multiplexer
-  always_ff @(posedge clk) begin
+  nlm_clock_gate u_staging_gate (
+    .clk        (clk),
+    .enable     (capture_valid),
+    .test_enable(test_enable),
+    .gated_clk  (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (capture_valid) begin
       staging[{capture_pair, 1'b0}] <= sig_rdata[capture_bank][23:0];
       if (capture_pair != 3'd4) begin
@@ -253,21 +261,6 @@ module nlm_tile_window #(
   assign last_step   = pixel_active && (step == 3'd6) && (pass == 3'(PASSES - 1));
   assign window_free = (!pixel_active && fix_count == 2'd0) || (last_step && !ODD_PASSES);
   assign shift_now   = column_ready && row_active && window_free && ((shifted < 6'd8) || merge_empty);
-
-  always_comb begin
-    rotate_left  = 1'b0;
-    rotate_right = 1'b0;
-    if (pixel_active) begin
-      if (!pass[0]) begin
-        rotate_left = (step != 3'd6) || (pass == 3'(PASSES - 1));
-      end else begin
-        rotate_right = step != 3'd6;
-      end
-    end
-    if (fix_count != 2'd0) begin
-      rotate_left = 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -327,7 +320,10 @@ module nlm_tile_window #(
   end
 
   // window registers
-  assign window_enable = shift_now || rotate_left || rotate_right;
+  // The window moves only when a column enters. While a pixel is scored the
+  // candidate columns are picked by multiplexers, so that the 1,944 window
+  // flops are clocked once a pixel instead of on every step.
+  assign window_enable = shift_now;
 
   nlm_clock_gate u_window_gate (
     .clk        (clk),
@@ -337,14 +333,10 @@ module nlm_tile_window #(
   );
 
   always_ff @(posedge window_clk) begin
-    for (int r = 0; r < 9; r++) begin
-      for (int k = 0; k < 9; k++) begin
-        if (shift_now) begin
-          window[r][k] <= (k == 8) ? staging[r] : window[r][(k + 1) % 9];
-        end else if (rotate_left) begin
-          window[r][k] <= window[r][(k + 1) % 9];
-        end else if (rotate_right) begin
-          window[r][k] <= window[r][(k + 8) % 9];
+    if (shift_now) begin
+      for (int r = 0; r < 9; r++) begin
+        for (int k = 0; k < 9; k++) begin
+          window[r][k] <= (k == 8) ? staging[r] : window[r][k + 1];
         end
       end
     end
@@ -368,6 +360,22 @@ module nlm_tile_window #(
     end
   end
 
+  // candidate columns, offset dx_index into the window
+  assign column_offset = pass[0] ? 3'd6 - step : step;
+
+  always_comb begin
+    for (int r = 0; r < 9; r++) begin
+      for (int px = 0; px < 3; px++) begin
+        columns[r][px] = window[r][px];
+        for (int dx = 1; dx < 7; dx++) begin
+          if (column_offset == 3'(dx)) begin
+            columns[r][px] = window[r][dx + px];
+          end
+        end
+      end
+    end
+  end
+
   // Candidate patches and tags. Unit u scores band pass * UNITS + u, and the bands past the last row of
   // offsets score nothing, so each pass is a constant band for each unit.
   always_comb begin
@@ -375,7 +383,7 @@ module nlm_tile_window #(
       logic [2:0] dx_index;
       logic [6:0] column_sum;
       logic       band_valid;
-      dx_index = pass[0] ? 3'd6 - step : step;
+      dx_index = column_offset;
       column_sum = {1'b0, pixel_column} + {4'd0, dx_index} - 7'd3;
       patch[u] = '0;
       band_valid = 1'b0;
@@ -384,7 +392,7 @@ module nlm_tile_window #(
         if (pass == 3'(p)) begin
           for (int py = 0; py < 3; py++) begin
             for (int px = 0; px < 3; px++) begin
-              patch[u][py * 3 + px] = window[band_row(p * UNITS + u) + py][px];
+              patch[u][py * 3 + px] = columns[band_row(p * UNITS + u) + py][px];
             end
           end
           band_valid = (p * UNITS + u < 7) && pixel_dy_valid[band_row(p * UNITS + u)];
