@@ -324,6 +324,7 @@ module nlm_tile #(
     nlm_tile_distance u_distance (
       .clk         (clk),
       .reset       (reset),
+      .test_enable (test_enable),
       .center      (center),
       .patch       (patch[u]),
       .in_valid    (cand_valid[u]),
@@ -340,6 +341,7 @@ module nlm_tile #(
     nlm_tile_sort u_sort (
       .clk        (clk),
       .reset      (reset),
+      .test_enable(test_enable),
       .in_valid   (scored_valid[u]),
       .in_rank    (scored_rank[u]),
       .in_distance(scored_distance[u]),

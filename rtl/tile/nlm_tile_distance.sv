@@ -2,6 +2,7 @@
 module nlm_tile_distance (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_enable,
   input  logic [8:0][23:0] center,
   input  logic [8:0][23:0] patch,
   input  logic             in_valid,
@@ -27,8 +28,34 @@ module nlm_tile_distance (
   logic       last_a;
   logic       last_b;
 
+  logic       stage1_clk;
+  logic       stage2_clk;
+  logic       stage3_clk;
+
+  // stage clocks, each on its input valid
+  nlm_clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (in_valid),
+    .test_enable(test_enable),
+    .gated_clk  (stage1_clk)
+  );
+
+  nlm_clock_gate u_stage2_gate (
+    .clk        (clk),
+    .enable     (valid_a),
+    .test_enable(test_enable),
+    .gated_clk  (stage2_clk)
+  );
+
+  nlm_clock_gate u_stage3_gate (
+    .clk        (clk),
+    .enable     (valid_b),
+    .test_enable(test_enable),
+    .gated_clk  (stage3_clk)
+  );
+
   // stage 1: code differences, summed four at a time
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     for (int q = 0; q < 18; q++) begin
       logic [4:0] sum;
       sum = 5'd0;
@@ -37,10 +64,11 @@ module nlm_tile_distance (
       end
       quarter_sum[q] <= sum;
     end
+    rank_a <= in_rank;
   end
 
   // stage 2: three partial sums of six
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     for (int t = 0; t < 3; t++) begin
       logic [7:0] sum;
       sum = 8'd0;
@@ -49,14 +77,16 @@ module nlm_tile_distance (
       end
       third_sum[t] <= sum;
     end
+    rank_b <= rank_a;
   end
 
   // stage 3: distance
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     out_distance <= {1'b0, third_sum[0]} + {1'b0, third_sum[1]} + {1'b0, third_sum[2]};
+    out_rank     <= rank_b;
   end
 
-  // tags
+  // valid and marker tags, on the free clock for their reset
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_a   <= 1'b0;
@@ -79,12 +109,6 @@ module nlm_tile_distance (
       last_b    <= last_a;
       out_last  <= last_b;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    rank_a   <= in_rank;
-    rank_b   <= rank_a;
-    out_rank <= rank_b;
   end
 
   function automatic logic [2:0] code_difference(input logic [2:0] a, input logic [2:0] b);

@@ -2,6 +2,7 @@
 module nlm_tile_sort (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_enable,
   input  logic             in_valid,
   input  logic [5:0]       in_rank,
   input  logic [8:0]       in_distance,
@@ -12,6 +13,7 @@ module nlm_tile_sort (
 
   logic [14:0] key;
   logic [7:0]  ahead;
+  logic        list_clk;
 
   assign key = {in_distance, in_rank};
 
@@ -22,7 +24,15 @@ module nlm_tile_sort (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // list clock, open for a score, a first step or the reset
+  nlm_clock_gate u_list_gate (
+    .clk        (clk),
+    .enable     (reset || in_first || in_valid),
+    .test_enable(test_enable),
+    .gated_clk  (list_clk)
+  );
+
+  always_ff @(posedge list_clk) begin
     if (reset) begin
       list_valid <= 8'd0;
     end else if (in_first) begin
@@ -39,7 +49,7 @@ module nlm_tile_sort (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (in_first) begin
       list_key[0] <= key;
     end else if (in_valid) begin
