@@ -257,6 +257,7 @@ module nlm_tile #(
   nlm_tile_control u_control (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (test_enable),
     .frame_start    (frame_start),
     .frame_end_prev (frame_end_prev),
     .frame_end      (frame_end),

@@ -2,6 +2,7 @@
 module nlm_tile_control (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_enable,
 
   input  logic             frame_start,
   input  logic             frame_end_prev,
@@ -73,16 +74,23 @@ module nlm_tile_control (
   logic [2:0] start_shift;
   logic       start_parity;
 
+  logic       table_clk;
+  logic       start_clk;
+  logic       record_clk;
+
   assign newest = table_tail - 2'd1;
   assign frame_space = table_count < 3'd3;
 
-  // frame table updates
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      table_head  <= 2'd0;
-      table_tail  <= 2'd0;
-      table_count <= 3'd0;
-    end else begin
+  // frame table entries
+  nlm_clock_gate u_table_gate (
+    .clk        (clk),
+    .enable     (frame_start || frame_end || frame_end_prev),
+    .test_enable(test_enable),
+    .gated_clk  (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    if (!reset) begin
       if (frame_end_prev && table_count != 3'd0) begin
         table_ended[newest] <= 1'b1;
         table_end[newest]   <= frame_base;
@@ -94,10 +102,22 @@ module nlm_tile_control (
         table_parity[table_tail] <= frame_parity;
         table_ended[table_tail]  <= frame_end;
         table_end[table_tail]    <= frame_end_count;
-        table_tail <= table_tail + 2'd1;
       end else if (frame_end && table_count != 3'd0) begin
         table_ended[newest] <= 1'b1;
         table_end[newest]   <= frame_end_count;
+      end
+    end
+  end
+
+  // frame table pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_head  <= 2'd0;
+      table_tail  <= 2'd0;
+      table_count <= 3'd0;
+    end else begin
+      if (frame_start) begin
+        table_tail <= table_tail + 2'd1;
       end
       table_count <= table_count + {2'd0, frame_start} - {2'd0, head_done};
       if (head_done) begin
@@ -152,30 +172,43 @@ module nlm_tile_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (can_start) begin
-      start_row    <= next_row;
-      start_index  <= table_base[table_head] + next_row;
-      start_last   <= last_row;
-      start10      <= next10;
-      start_shift  <= table_shift[table_head];
-      start_parity <= table_parity[table_head];
-    end
+  // started row and its in-flight entry
+  nlm_clock_gate u_start_gate (
+    .clk        (clk),
+    .enable     (can_start),
+    .test_enable(test_enable),
+    .gated_clk  (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    flight_row[flight_tail] <= table_base[table_head] + next_row;
+    start_row    <= next_row;
+    start_index  <= table_base[table_head] + next_row;
+    start_last   <= last_row;
+    start10      <= next10;
+    start_shift  <= table_shift[table_head];
+    start_parity <= table_parity[table_head];
   end
 
-  always_ff @(posedge clk) begin
-    if (start_pending) begin
-      row_number <= start_row;
-      row_index  <= start_index;
-      row_shift  <= start_shift;
-      row_parity <= start_parity;
-      for (int k = 0; k < 9; k++) begin
-        row_sig_slot[k] <= slot_ten(start10, clamp_offset(k - 4, start_row, start_last));
-      end
-      for (int d = 0; d < 7; d++) begin
-        row_hist_slot[d] <= slot_ten(start10, d - 3);
-        row_dy_valid[d]  <= row_in_range(d - 3, start_row, start_last);
-      end
+  // row record
+  nlm_clock_gate u_record_gate (
+    .clk        (clk),
+    .enable     (start_pending),
+    .test_enable(test_enable),
+    .gated_clk  (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    row_number <= start_row;
+    row_index  <= start_index;
+    row_shift  <= start_shift;
+    row_parity <= start_parity;
+    for (int k = 0; k < 9; k++) begin
+      row_sig_slot[k] <= slot_ten(start10, clamp_offset(k - 4, start_row, start_last));
+    end
+    for (int d = 0; d < 7; d++) begin
+      row_hist_slot[d] <= slot_ten(start10, d - 3);
+      row_dy_valid[d]  <= row_in_range(d - 3, start_row, start_last);
     end
   end
 
@@ -187,7 +220,6 @@ module nlm_tile_control (
       flight_count <= 3'd0;
     end else begin
       if (can_start) begin
-        flight_row[flight_tail] <= table_base[table_head] + next_row;
         flight_tail <= flight_tail + 2'd1;
       end
       if (row_finish && flight_count != 3'd0) begin
