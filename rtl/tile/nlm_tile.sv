@@ -383,6 +383,7 @@ module nlm_tile #(
   nlm_tile_fetch u_fetch (
     .clk          (clk),
     .reset        (reset),
+    .test_enable  (test_enable),
     .sel_full     (sel_full),
     .sel_take     (sel_take),
     .sel_valid    (sel_valid),

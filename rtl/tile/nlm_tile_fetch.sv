@@ -2,6 +2,7 @@
 module nlm_tile_fetch (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_enable,
 
   input  logic             sel_full,
   output logic             sel_take,
@@ -65,6 +66,12 @@ module nlm_tile_fetch (
   logic       pixel_pending;
   logic       read_allowed;
   logic       read_issue;
+  logic       pixel_issue;
+
+  logic       take_clk;
+  logic       load_clk;
+  logic       tag_clk;
+  logic       pixel_clk;
 
   assign sel_take = sel_full && (state == EMPTY);
 
@@ -73,45 +80,55 @@ module nlm_tile_fetch (
 
   // Weights and offsets of the selected candidates. A row base of 24 * slot is kept over eight, since its
   // three low bits are zero.
-  always_ff @(posedge clk) begin
-    if (sel_take) begin
-      for (int i = 0; i < 8; i++) begin
-        logic [8:0] scaled;
-        logic [5:0] offset;
-        logic [2:0] dy_index;
-        scaled = sel_key[i][14:6] >> sel_shift;
-        offset = offset_of(sel_key[i][5:0]);
-        dy_index = offset[5:3];
-        cand_valid[i]    <= sel_valid[i];
-        cand_weight[i]   <= sel_valid[i] ? TABLE[(scaled > 9'd15) ? 4'd15 : scaled[3:0]] : 8'd0;
-        cand_dx[i]       <= offset[2:0];
-        cand_row_base[i] <= {slot_table[dy_index], 1'b0} + {1'b0, slot_table[dy_index]};
-      end
-      load_row      <= sel_row;
-      load_parity   <= sel_parity;
-      load_column   <= sel_column;
-      load_row_last <= sel_row_last;
+  nlm_clock_gate u_take_gate (
+    .clk        (clk),
+    .enable     (sel_take),
+    .test_enable(test_enable),
+    .gated_clk  (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      logic [8:0] scaled;
+      logic [5:0] offset;
+      logic [2:0] dy_index;
+      scaled = sel_key[i][14:6] >> sel_shift;
+      offset = offset_of(sel_key[i][5:0]);
+      dy_index = offset[5:3];
+      cand_valid[i]    <= sel_valid[i];
+      cand_weight[i]   <= sel_valid[i] ? TABLE[(scaled > 9'd15) ? 4'd15 : scaled[3:0]] : 8'd0;
+      cand_dx[i]       <= offset[2:0];
+      cand_row_base[i] <= {slot_table[dy_index], 1'b0} + {1'b0, slot_table[dy_index]};
     end
+    load_row      <= sel_row;
+    load_parity   <= sel_parity;
+    load_column   <= sel_column;
+    load_row_last <= sel_row_last;
   end
 
   // bank, address without its half bit, and weight sum
-  always_ff @(posedge clk) begin
-    if (state == LOADED) begin
-      logic [10:0] sum;
-      logic [3:0]  valid_count;
-      sum = 11'd0;
-      valid_count = 4'd0;
-      for (int i = 0; i < 8; i++) begin
-        logic [5:0] column;
-        column = load_column + {3'd0, cand_dx[i]} - 6'd3;
-        cand_bank[i] <= column[1:0];
-        cand_word[i] <= {cand_row_base[i], 2'd0} + {3'd0, column[5:2]};
-        sum = sum + {3'd0, cand_weight[i]};
-        valid_count = valid_count + {3'd0, cand_valid[i]};
-      end
-      weight_sum <= sum;
-      read_count <= valid_count;
+  nlm_clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (state == LOADED),
+    .test_enable(test_enable),
+    .gated_clk  (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    logic [10:0] sum;
+    logic [3:0]  valid_count;
+    sum = 11'd0;
+    valid_count = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      logic [5:0] column;
+      column = load_column + {3'd0, cand_dx[i]} - 6'd3;
+      cand_bank[i] <= column[1:0];
+      cand_word[i] <= {cand_row_base[i], 2'd0} + {3'd0, column[5:2]};
+      sum = sum + {3'd0, cand_weight[i]};
+      valid_count = valid_count + {3'd0, cand_valid[i]};
     end
+    weight_sum <= sum;
+    read_count <= valid_count;
   end
 
   // read sequencing, two words a candidate
@@ -122,6 +139,7 @@ module nlm_tile_fetch (
   assign rd_addr      = {cand_word[cand_index], read_index[0]};
   assign read_issue   = read_allowed && !hist_wr_busy[rd_bank];
   assign rd_valid     = read_issue;
+  assign pixel_issue  = read_issue && (read_index == 4'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,7 +151,7 @@ module nlm_tile_fetch (
       row_finish    <= 1'b0;
     end else begin
       tag_valid   <= read_issue;
-      recip_start <= read_issue && (read_index == 4'd0);
+      recip_start <= pixel_issue;
       row_finish  <= read_issue && read_last && load_row_last;
       case (state)
         EMPTY: begin
@@ -155,7 +173,7 @@ module nlm_tile_fetch (
           end
         end
       endcase
-      if (read_issue && read_index == 4'd0) begin
+      if (pixel_issue) begin
         pixel_pending <= 1'b1;
       end else if (handoff) begin
         pixel_pending <= 1'b0;
@@ -163,19 +181,34 @@ module nlm_tile_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      tag_bank   <= rd_bank;
-      tag_weight <= cand_weight[cand_index];
-      tag_half   <= read_index[0];
-      tag_first  <= cand_index == 3'd0;
-      tag_last   <= read_last;
-    end
-    if (read_issue && read_index == 4'd0) begin
-      pixel_row    <= load_row;
-      pixel_parity <= load_parity;
-      pixel_column <= load_column;
-    end
+  // read tags
+  nlm_clock_gate u_tag_gate (
+    .clk        (clk),
+    .enable     (read_issue),
+    .test_enable(test_enable),
+    .gated_clk  (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_bank   <= rd_bank;
+    tag_weight <= cand_weight[cand_index];
+    tag_half   <= read_index[0];
+    tag_first  <= cand_index == 3'd0;
+    tag_last   <= read_last;
+  end
+
+  // pixel position, taken with its first read
+  nlm_clock_gate u_pixel_gate (
+    .clk        (clk),
+    .enable     (pixel_issue),
+    .test_enable(test_enable),
+    .gated_clk  (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel_row    <= load_row;
+    pixel_parity <= load_parity;
+    pixel_column <= load_column;
   end
 
   // offset index {dy + 3, dx + 3} of a tie rank
