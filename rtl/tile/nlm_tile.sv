@@ -416,6 +416,7 @@ module nlm_tile #(
   nlm_tile_reciprocal u_reciprocal (
     .clk       (clk),
     .reset     (reset),
+    .test_enable(test_enable),
     .start     (recip_start),
     .weight_sum(weight_sum),
     .clear     (handoff),
