@@ -63,17 +63,30 @@ module nlm_tile #(
   logic        bus_frame;
   logic        west_edge;
   logic        east_edge;
+  logic        beat_clk;
 
   always_ff @(posedge clk) begin
     reset_n          <= rst_n;
     bist_request     <= bist_start;
-    bus_data         <= in_data;
     bus_last         <= in_last;
-    bus_sig          <= in_sig;
     bus_filter_shift <= in_filter_shift;
     bus_frame        <= in_frame;
     west_edge        <= in_west_edge;
     east_edge        <= in_east_edge;
+  end
+
+  // Clock the beat and signature only with in_valid. Ingest reads them only for a beat, and a marker
+  // without a beat may leave them stale.
+  nlm_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (in_valid),
+    .test_enable(test_enable),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    bus_data <= in_data;
+    bus_sig  <= in_sig;
   end
 
   // A beat or marker that arrives while the tile is held in reset is dropped.
