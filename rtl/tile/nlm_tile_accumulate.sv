@@ -33,28 +33,40 @@ module nlm_tile_accumulate (
 
   logic              sums_done;
   logic [1:0]        half_clk;
+  logic              word_clk;
+  logic              product_clk;
 
   // read register straight after the bank multiplexer
-  always_ff @(posedge clk) begin
-    if (tag_valid) begin
-      read_word   <= hist_rdata[tag_bank];
-      word_weight <= tag_weight;
-      word_half   <= tag_half;
-      word_first  <= tag_first;
-      word_last   <= tag_last;
-    end
+  nlm_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (tag_valid),
+    .test_enable(test_enable),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    read_word   <= hist_rdata[tag_bank];
+    word_weight <= tag_weight;
+    word_half   <= tag_half;
+    word_first  <= tag_first;
+    word_last   <= tag_last;
   end
 
   // products
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      for (int b = 0; b < 16; b++) begin
-        product[b] <= read_word[b * 8 +: 8] * word_weight;
-      end
-      product_half  <= word_half;
-      product_first <= word_first;
-      product_last  <= word_last;
+  nlm_clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (word_valid),
+    .test_enable(test_enable),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int b = 0; b < 16; b++) begin
+      product[b] <= read_word[b * 8 +: 8] * word_weight;
     end
+    product_half  <= word_half;
+    product_first <= word_first;
+    product_last  <= word_last;
   end
 
   always_ff @(posedge clk) begin
