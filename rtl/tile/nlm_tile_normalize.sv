@@ -47,6 +47,12 @@ module nlm_tile_normalize (
   logic                  partial_valid;
   logic [3:0]            partial_pair;
 
+  logic                  run_clk;
+  logic                  pair_clk;
+  logic                  numerator_clk;
+  logic                  partial_clk;
+  logic                  write_clk;
+
   assign norm_release = !held_full || (running && pair == 4'd15);
   assign entry_start  = held_full && !running && entry_free;
   assign entry_row    = held_row;
@@ -97,11 +103,16 @@ module nlm_tile_normalize (
 
   // Each lane gets its own copy of the reciprocal, because every bit of it feeds some forty gates of the
   // products and the load would otherwise hold up stage 2.
-  always_ff @(posedge clk) begin
-    if (entry_start) begin
-      run_reciprocal[0] <= held_reciprocal;
-      run_reciprocal[1] <= held_reciprocal;
-    end
+  nlm_clock_gate u_run_gate (
+    .clk        (clk),
+    .enable     (entry_start),
+    .test_enable(test_enable),
+    .gated_clk  (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_reciprocal[0] <= held_reciprocal;
+    run_reciprocal[1] <= held_reciprocal;
   end
 
   // Select each pair of sums a cycle before it is added, so that the sixteen-way selection and the adder
@@ -119,22 +130,33 @@ module nlm_tile_normalize (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_start || running) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        pair_sums[lane] <= held_sums[{lead_pair, lane[0]}];
-      end
+  // selected pair
+  nlm_clock_gate u_pair_gate (
+    .clk        (clk),
+    .enable     (entry_start || running),
+    .test_enable(test_enable),
+    .gated_clk  (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      pair_sums[lane] <= held_sums[{lead_pair, lane[0]}];
     end
   end
 
   // stage 1: add half the weight sum
-  always_ff @(posedge clk) begin
-    if (running) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        numerator[lane] <= {1'b0, pair_sums[lane]} + {10'd0, held_half};
-      end
-      numerator_pair <= pair;
+  nlm_clock_gate u_numerator_gate (
+    .clk        (clk),
+    .enable     (running),
+    .test_enable(test_enable),
+    .gated_clk  (numerator_clk)
+  );
+
+  always_ff @(posedge numerator_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      numerator[lane] <= {1'b0, pair_sums[lane]} + {10'd0, held_half};
     end
+    numerator_pair <= pair;
   end
 
   // Stage 2: products with the four six-bit slices of the reciprocal, written as rows that the slice bits
@@ -142,38 +164,48 @@ module nlm_tile_normalize (
   // a product operator would recode the slices again in every cycle. Only bits 38 to 31 of the full
   // product are wanted and it is below 2^39, so the lowest product's six low bits (which meet no other
   // term) and the highest product's bits from 21 up (which land at 2^39 or above) are not kept.
-  always_ff @(posedge clk) begin
-    if (numerator_valid) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        logic [3:0][25:0] product;
-        for (int s = 0; s < 4; s++) begin
-          product[s] = 26'd0;
-          for (int i = 0; i < 6; i++) begin
-            product[s] = product[s] + (run_reciprocal[lane][s * 6 + i] ? ({6'd0, numerator[lane]} << i) : 26'd0);
-          end
+  nlm_clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (numerator_valid),
+    .test_enable(test_enable),
+    .gated_clk  (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [3:0][25:0] product;
+      for (int s = 0; s < 4; s++) begin
+        product[s] = 26'd0;
+        for (int i = 0; i < 6; i++) begin
+          product[s] = product[s] + (run_reciprocal[lane][s * 6 + i] ? ({6'd0, numerator[lane]} << i) : 26'd0);
         end
-        partial_low[lane]       <= product[0][25:6];
-        partial_middle[lane][0] <= product[1];
-        partial_middle[lane][1] <= product[2];
-        partial_high[lane]      <= product[3][20:0];
       end
-      partial_pair <= numerator_pair;
+      partial_low[lane]       <= product[0][25:6];
+      partial_middle[lane][0] <= product[1];
+      partial_middle[lane][1] <= product[2];
+      partial_high[lane]      <= product[3][20:0];
     end
+    partial_pair <= numerator_pair;
   end
 
   // stage 3: quotient bits 38 to 31, modulo 2^39
-  always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        logic [38:0] total;
-        total = {13'd0, partial_low[lane], 6'd0}
-              + {7'd0, partial_middle[lane][0], 6'd0}
-              + {1'd0, partial_middle[lane][1], 12'd0}
-              + {partial_high[lane], 18'd0};
-        write_data[lane * 8 +: 8] <= total[38:31];
-      end
-      write_pair <= partial_pair;
+  nlm_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (partial_valid),
+    .test_enable(test_enable),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [38:0] total;
+      total = {13'd0, partial_low[lane], 6'd0}
+            + {7'd0, partial_middle[lane][0], 6'd0}
+            + {1'd0, partial_middle[lane][1], 12'd0}
+            + {partial_high[lane], 18'd0};
+      write_data[lane * 8 +: 8] <= total[38:31];
     end
+    write_pair <= partial_pair;
   end
 
   always_ff @(posedge clk) begin
