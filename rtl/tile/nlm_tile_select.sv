@@ -40,6 +40,7 @@ module nlm_tile_select #(
   logic                        winner_valid;
   logic [14:0]                 winner_key;
   logic                        merge_clk;
+  logic [7:0]                  sel_clk;
 
   logic [7:0]      pixel_row;
   logic            pixel_parity;
@@ -129,20 +130,35 @@ module nlm_tile_select #(
     end
   end
 
-  // selected list
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      sel_valid[pop_count] <= winner_valid;
-      sel_key[pop_count]   <= winner_key;
-      if (pop_count == 3'd7) begin
-        sel_row       <= pixel_row;
-        sel_parity    <= pixel_parity;
-        sel_shift     <= pixel_shift;
-        sel_hist_slot <= pixel_hist_slot;
-        sel_column    <= pixel_column;
-        sel_row_last  <= pixel_row_last;
-      end
+  // selected list, an entry clocked only by its own pop
+  for (genvar i = 0; i < 8; i++) begin : g_sel
+    logic        valid_q;
+    logic [14:0] key_q;
+
+    nlm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (pop && (pop_count == i[2:0])),
+      .test_enable(test_enable),
+      .gated_clk  (sel_clk[i])
+    );
+
+    always_ff @(posedge sel_clk[i]) begin
+      valid_q <= winner_valid;
+      key_q   <= winner_key;
     end
+
+    assign sel_valid[i] = valid_q;
+    assign sel_key[i]   = key_q;
+  end
+
+  // pixel fields, with the last pop
+  always_ff @(posedge sel_clk[7]) begin
+    sel_row       <= pixel_row;
+    sel_parity    <= pixel_parity;
+    sel_shift     <= pixel_shift;
+    sel_hist_slot <= pixel_hist_slot;
+    sel_column    <= pixel_column;
+    sel_row_last  <= pixel_row_last;
   end
 
 endmodule
