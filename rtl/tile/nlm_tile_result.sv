@@ -45,6 +45,7 @@ module nlm_tile_result (
   logic [1:0]            entry_clk;
   logic [7:0]            release_count;
   logic                  send_ready;
+  logic                  beat_clk;
 
   assign entry_free = !filling[start_select] && !full[start_select];
   assign advance    = !res_valid || res_ready;
@@ -132,14 +133,20 @@ module nlm_tile_result (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && send_ready) begin
-      res_data  <= data[send_select][beat * 8 +: 8];
-      res_last  <= beat == 2'd3;
-      res_row   <= row[send_select];
-      res_col   <= column[send_select];
-      res_frame <= parity[send_select];
-    end
+  // output beat
+  nlm_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (advance && send_ready),
+    .test_enable(test_enable),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    res_data  <= data[send_select][beat * 8 +: 8];
+    res_last  <= beat == 2'd3;
+    res_row   <= row[send_select];
+    res_col   <= column[send_select];
+    res_frame <= parity[send_select];
   end
 
 endmodule
