@@ -105,6 +105,11 @@ module nlm_tile_ingest (
   logic [5:0] beat_column;
   logic [1:0] beat_index;
 
+  logic       head_ready;
+  logic       low_clk;
+  logic       hist_clk;
+  logic       sig_clk;
+
   assign tail_ptr = write_ptr - 4'd1;
   assign first_column = west_edge ? 6'd4 : 6'd0;
 
@@ -167,48 +172,58 @@ module nlm_tile_ingest (
                && !(bus_row_done && tail_row_done);
   assign push = bus_valid || ((bus_sof || bus_row_done || bus_frame_done) && !merge);
 
-  // queue storage, the wide fields on one gated clock an entry
+  // queue storage, one gated clock an entry, which a merge into the youngest entry also opens
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        entry_clk;
+    logic        write_hit;
+    logic        merge_hit;
     logic [63:0] data_q;
     logic [23:0] sig_q;
     logic [2:0]  shift_q;
     logic        parity_q;
+    logic        beat_q;
+    logic        last_q;
+    logic        sof_q;
+    logic        row_done_q;
+    logic        frame_done_q;
+
+    assign write_hit = push && (write_ptr == e[3:0]);
+    assign merge_hit = merge && (tail_ptr == e[3:0]);
 
     nlm_clock_gate u_gate (
       .clk        (clk),
-      .enable     (push && (write_ptr == e[3:0])),
+      .enable     (write_hit || merge_hit),
       .test_enable(test_enable),
       .gated_clk  (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (push && (write_ptr == e[3:0])) begin
-        data_q   <= bus_data;
-        sig_q    <= bus_sig;
-        shift_q  <= bus_filter_shift;
-        parity_q <= bus_frame;
+      if (write_hit) begin
+        data_q       <= bus_data;
+        sig_q        <= bus_sig;
+        shift_q      <= bus_filter_shift;
+        parity_q     <= bus_frame;
+        beat_q       <= bus_valid;
+        last_q       <= bus_last;
+        sof_q        <= bus_sof;
+        row_done_q   <= bus_row_done;
+        frame_done_q <= bus_frame_done;
+      end
+      if (merge_hit) begin
+        row_done_q   <= row_done_q | bus_row_done;
+        frame_done_q <= frame_done_q | bus_frame_done;
       end
     end
 
-    assign entry_data[e]   = data_q;
-    assign entry_sig[e]    = sig_q;
-    assign entry_shift[e]  = shift_q;
-    assign entry_parity[e] = parity_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_beat[write_ptr]       <= bus_valid;
-      entry_last[write_ptr]       <= bus_last;
-      entry_sof[write_ptr]        <= bus_sof;
-      entry_row_done[write_ptr]   <= bus_row_done;
-      entry_frame_done[write_ptr] <= bus_frame_done;
-    end
-    if (merge) begin
-      entry_row_done[tail_ptr]   <= entry_row_done[tail_ptr] | bus_row_done;
-      entry_frame_done[tail_ptr] <= entry_frame_done[tail_ptr] | bus_frame_done;
-    end
+    assign entry_data[e]       = data_q;
+    assign entry_sig[e]        = sig_q;
+    assign entry_shift[e]      = shift_q;
+    assign entry_parity[e]     = parity_q;
+    assign entry_beat[e]       = beat_q;
+    assign entry_last[e]       = last_q;
+    assign entry_sof[e]        = sof_q;
+    assign entry_row_done[e]   = row_done_q;
+    assign entry_frame_done[e] = frame_done_q;
   end
 
   // Keep the youngest entry's markers beside the queue, so that the merge does not wait for a read of it.
@@ -283,8 +298,20 @@ module nlm_tile_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && take_beat && !beat_index[0]) begin
+  // Open the beat gates for a beat at the head of a non-empty queue and keep pop as a data enable,
+  // because pop settles late in the cycle.
+  assign head_ready = (count != 5'd0) && take_beat;
+
+  // low beat
+  nlm_clock_gate u_low_gate (
+    .clk        (clk),
+    .enable     (head_ready && !beat_index[0]),
+    .test_enable(test_enable),
+    .gated_clk  (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    if (pop) begin
       low_beat <= head_data;
     end
   end
@@ -311,13 +338,32 @@ module nlm_tile_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && take_beat && beat_index[0]) begin
+  // histogram write
+  nlm_clock_gate u_hist_gate (
+    .clk        (clk),
+    .enable     (head_ready && beat_index[0]),
+    .test_enable(test_enable),
+    .gated_clk  (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk) begin
+    if (pop) begin
       hist_wr_bank <= beat_column[1:0];
       hist_wr_addr <= {rows10, 4'd0} + {1'b0, rows10, 3'd0} + {3'd0, beat_column[5:2], beat_index[1]};
       hist_wr_data <= {head_data, low_beat};
     end
-    if (pop && take_beat && head_last) begin
+  end
+
+  // signature write
+  nlm_clock_gate u_sig_gate (
+    .clk        (clk),
+    .enable     (head_ready && head_last),
+    .test_enable(test_enable),
+    .gated_clk  (sig_clk)
+  );
+
+  always_ff @(posedge sig_clk) begin
+    if (pop) begin
       sig_wr_bank <= rows10[0];
       sig_wr_addr <= 8'(48 * rows10[3:1]) + {2'd0, beat_column};
       sig_wr_data <= head_sig;
