@@ -63,17 +63,30 @@ module nlm_tile #(
   logic        bus_frame;
   logic        west_edge;
   logic        east_edge;
+  logic        beat_clk;
 
   always_ff @(posedge clk) begin
     reset_n          <= rst_n;
     bist_request     <= bist_start;
-    bus_data         <= in_data;
     bus_last         <= in_last;
-    bus_sig          <= in_sig;
     bus_filter_shift <= in_filter_shift;
     bus_frame        <= in_frame;
     west_edge        <= in_west_edge;
     east_edge        <= in_east_edge;
+  end
+
+  // Clock the beat and signature only with in_valid. Ingest reads them only for a beat, and a marker
+  // without a beat may leave them stale.
+  nlm_clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (in_valid),
+    .test_enable(test_enable),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    bus_data <= in_data;
+    bus_sig  <= in_sig;
   end
 
   // A beat or marker that arrives while the tile is held in reset is dropped.
@@ -257,6 +270,7 @@ module nlm_tile #(
   nlm_tile_control u_control (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (test_enable),
     .frame_start    (frame_start),
     .frame_end_prev (frame_end_prev),
     .frame_end      (frame_end),
@@ -324,6 +338,7 @@ module nlm_tile #(
     nlm_tile_distance u_distance (
       .clk         (clk),
       .reset       (reset),
+      .test_enable (test_enable),
       .center      (center),
       .patch       (patch[u]),
       .in_valid    (cand_valid[u]),
@@ -340,6 +355,7 @@ module nlm_tile #(
     nlm_tile_sort u_sort (
       .clk        (clk),
       .reset      (reset),
+      .test_enable(test_enable),
       .in_valid   (scored_valid[u]),
       .in_rank    (scored_rank[u]),
       .in_distance(scored_distance[u]),
@@ -380,6 +396,7 @@ module nlm_tile #(
   nlm_tile_fetch u_fetch (
     .clk          (clk),
     .reset        (reset),
+    .test_enable  (test_enable),
     .sel_full     (sel_full),
     .sel_take     (sel_take),
     .sel_valid    (sel_valid),
@@ -412,6 +429,7 @@ module nlm_tile #(
   nlm_tile_reciprocal u_reciprocal (
     .clk       (clk),
     .reset     (reset),
+    .test_enable(test_enable),
     .start     (recip_start),
     .weight_sum(weight_sum),
     .clear     (handoff),
