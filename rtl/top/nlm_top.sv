@@ -437,6 +437,8 @@ module nlm_top (
   nlm_top_input u_input (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .halt              (halt),
     .hist_data         (hist_data),
     .hist_valid        (hist_valid),
