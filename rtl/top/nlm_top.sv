@@ -538,6 +538,8 @@ module nlm_top (
   nlm_top_arbiter u_arbiter (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .halt      (halt),
     .res_valid (res_valid),
     .res_data  (res_data),
