@@ -2,6 +2,8 @@
 module nlm_top_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cfg_alive,
   input  logic        start_request,
   input  logic        tiles_on,
@@ -29,6 +31,7 @@ module nlm_top_bist (
 
   state_t state;
   logic   tiles_done;
+  logic   fail_clk;
 
   // Register the done flags before they steer the 48 fail registers. The
   // tiles hold done and the fail bits until the next start or reset, and
@@ -102,10 +105,15 @@ module nlm_top_bist (
 
   // Take the fail bits with the last done. The register port copies them
   // only with a result, so they need no reset.
-  always_ff @(posedge clk) begin
-    if (state == BIST_RUN && tiles_done) begin
-      fail <= tile_fail;
-    end
+  nlm_clock_gate u_fail_gate (
+    .clk        (clk),
+    .enable     (state == BIST_RUN && tiles_done),
+    .test_enable(test_mode | scan_en),
+    .gated_clk  (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    fail <= tile_fail;
   end
 
   assign busy = state != BIST_IDLE;
