@@ -184,6 +184,15 @@ All of it runs on ``clk_core`` but the pass-through and the register port.
    then stays 0 until a later BIST finishes. A start refused while the tiles
    are off runs no BIST.
 
+The wide register groups of the top take their clock through a clock gate
+that opens only in the cycles that can change them. Each of the 16 entries
+of the spine buffer has its own gate, which opens on a write to that entry.
+The dealer's pointers, head and bus fields, the input stage's beat
+registers, the arbiter's ``out_``, skid, fill tags and result count, the BIST
+fail bits, the status word and the core's configuration have one gate each.
+The gate of a group with a reset also opens while the reset is asserted, and
+every gate opens on ``test_mode`` or ``scan_en``.
+
 Tile pipeline
 ~~~~~~~~~~~~~
 
@@ -300,7 +309,8 @@ Clocks
    * - ``clk_core``
      - 1.0 ns (10 ns in shift)
      - south pin
-     - top registers, a clock gate for each tile, each tile's own tree
+     - top registers, directly or through their group's clock gate, a clock
+       gate for each tile, each tile's own tree
    * - ``clk_isp``
      - 1.25 ns (10 ns in shift)
      - west pin
@@ -406,7 +416,8 @@ clamp enable is a ``clk_core`` register, and ``test_mode`` forces the clamps
 open so that the tiles' scan outputs pass. While the rail is off, the top
 holds every tile input at 0: the clock by its gate, ``scan_in`` by AND2
 gates on VDD that only ``test_mode`` opens, and the rest by registers held
-clear. ``test_mode`` and ``scan_en`` reach the tiles straight from their pins,
+clear. The clock gate of the dealer's bus fields must open while
+``tiles_on`` is low, because those fields clear only on a clock edge. ``test_mode`` and ``scan_en`` reach the tiles straight from their pins,
 which are 0 outside test. The power sequence is in the interface page.
 
 The static drop limit is 3% of each rail at 1.25 times the peak load. It is

@@ -736,3 +736,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - 8 steps passed in 11 min 29 s; the top's mutants 683 s with 7 jobs; nothing else on the machine
      - none
+   * - top-gates-1
+     - top, register clock gates
+     - 96b38a8
+     - synthesis, workload on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,715.7 (cells), from 2,086.2, with about 1,990 flop clock events a cycle saved in the steady window
+     - ``top_clock_gates_1.rst``
