@@ -51,18 +51,29 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Order one side of a chain as a U: out from the pin along the lower half, back along the upper
+# Clock net at a flop, which parts the flops behind each clock gate
+proc clock_net_name {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Order one side of a chain as a U: out from the pin along the lower half, back along the upper.
+# Inside each slice of the walk, flops behind one clock gate follow each other. Neighbours on
+# two gated trees see the skew and derate of both in shift mode, which took three hold
+# buffers a link in the spine buffer.
 proc u_tour {flops pin_x} {
     if {![llength $flops]} {
         return {}
     }
+    set slice [expr {round(20.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
     set ys [lsort -integer [lmap flop $flops {lindex [centre_of $flop] 1}]]
     set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
     set lower {}
     set upper {}
     foreach flop $flops {
         lassign [centre_of $flop] x y
-        set entry [list $flop [expr {abs($x - $pin_x)}]]
+        set distance [expr {abs($x - $pin_x)}]
+        set entry [list $flop $distance [clock_net_name $flop] [expr {$distance / $slice}]]
         if {$y < $middle_y} {
             lappend lower $entry
         } else {
@@ -70,10 +81,12 @@ proc u_tour {flops pin_x} {
         }
     }
     set order {}
-    foreach entry [lsort -integer -index 1 $lower] {
+    set lower [lsort -integer -index 3 [lsort -index 2 [lsort -integer -index 1 $lower]]]
+    foreach entry $lower {
         lappend order [lindex $entry 0]
     }
-    foreach entry [lsort -integer -decreasing -index 1 $upper] {
+    set upper [lsort -integer -decreasing -index 3 [lsort -index 2 [lsort -integer -decreasing -index 1 $upper]]]
+    foreach entry $upper {
         lappend order [lindex $entry 0]
     }
     return $order
