@@ -284,34 +284,21 @@ module nlm_top (
   );
 
   // hold the configuration in the core
-  logic config_clk;
-
-  nlm_clock_gate u_config_gate (
-    .clk        (clk_core),
-    .enable     (!core_rst_n || !cfg_alive || core_word_strobe),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (config_clk)
-  );
-
-  always_ff @(posedge config_clk) begin
+  always_ff @(posedge clk_core) begin
     if (!core_rst_n || !cfg_alive) begin
       core_configured <= 1'b0;
       core_bypass <= 1'b1;
       core_frame_rows <= 8'd240;
       core_filter_shift <= 3'd2;
-    end else begin
+      bist_request_core <= 1'b0;
+    end else if (core_word_strobe) begin
       core_configured <= 1'b1;
       core_bypass <= core_word[11];
       core_filter_shift <= core_word[10:8];
       core_frame_rows <= core_word[7:0];
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n || !cfg_alive) begin
-      bist_request_core <= 1'b0;
+      bist_request_core <= core_word[12];
     end else begin
-      bist_request_core <= core_word_strobe && core_word[12];
+      bist_request_core <= 1'b0;
     end
   end
 
@@ -321,8 +308,6 @@ module nlm_top (
   nlm_top_core_to_cfg u_core_to_cfg (
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
-    .test_mode       (test_mode),
-    .scan_en         (scan_en),
     .cfg_alive       (cfg_alive),
     .event_in        ({bist_refused, out_abort, discard}),
     .result_valid    (bist_result_valid),
@@ -452,8 +437,6 @@ module nlm_top (
   nlm_top_input u_input (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .test_mode         (test_mode),
-    .scan_en           (scan_en),
     .halt              (halt),
     .hist_data         (hist_data),
     .hist_valid        (hist_valid),
@@ -553,8 +536,6 @@ module nlm_top (
   nlm_top_arbiter u_arbiter (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
     .halt      (halt),
     .res_valid (res_valid),
     .res_data  (res_data),
@@ -597,8 +578,6 @@ module nlm_top (
   nlm_top_bist u_bist (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
-    .scan_en         (scan_en),
     .cfg_alive       (cfg_alive),
     .start_request   (bist_request_core),
     .tiles_on        (tiles_on),

@@ -2,8 +2,6 @@
 module nlm_top_arbiter (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            test_mode,
-  input  logic            scan_en,
   input  logic            halt,
   input  logic [7:0]      res_valid,
   input  logic [7:0][63:0] res_data,
@@ -69,10 +67,6 @@ module nlm_top_arbiter (
   logic        skid_valid;
   logic        skid_valid_next;
   logic        skid_stays_empty;
-  logic        hold_clk;
-  logic        count_clk;
-  logic        out_clk;
-  logic        skid_clk;
 
   // A beat with its tags: data, last, raw, row, column and frame
   localparam int BEAT_WIDTH = 84;
@@ -208,15 +202,10 @@ module nlm_top_arbiter (
   end
 
   // keep the tags for a fill
-  nlm_clock_gate u_hold_gate (
-    .clk        (clk),
-    .enable     (in_valid),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    {hold_raw, hold_row, hold_col, hold_frame} <= next_beat[18:0];
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      {hold_raw, hold_row, hold_col, hold_frame} <= next_beat[18:0];
+    end
   end
 
   // Count results owed by the tiles. A result is taken off a cycle after
@@ -224,22 +213,9 @@ module nlm_top_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
       result_sent <= 1'b0;
-    end else begin
-      result_sent <= tile_xfer && hist_done && !fill_active;
-    end
-  end
-
-  nlm_clock_gate u_count_gate (
-    .clk        (clk),
-    .enable     (!rst_n || halt || row_sent || result_sent),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (count_clk)
-  );
-
-  always_ff @(posedge count_clk) begin
-    if (!rst_n || halt) begin
       outstanding <= 16'd0;
     end else begin
+      result_sent <= tile_xfer && hist_done && !fill_active;
       outstanding <= outstanding + (row_sent ? 16'd320 : 16'd0) - (result_sent ? 16'd1 : 16'd0);
     end
   end
@@ -257,31 +233,18 @@ module nlm_top_arbiter (
     end
   end
 
-  // The fields of out_ load only with a beat, and hold it while out_valid
-  // is low. The reset opens their gate so that they start at 0, because
-  // the ports must be known from the end of the reset.
-  nlm_clock_gate u_out_gate (
-    .clk        (clk),
-    .enable     (!rst_n || (out_free && (skid_valid || in_valid))),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_beat <= next_beat;
+  // While out_valid is low its fields are free, so out_ready alone decides
+  // whether they load, and an empty skid follows the source in every cycle.
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      out_beat <= next_beat;
+    end
   end
 
-  // An empty skid takes each beat that a source sends, and is read only
-  // once skid_valid is set by such a beat.
-  nlm_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (!skid_valid && in_valid),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_beat <= next_beat;
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_beat <= next_beat;
+    end
   end
 
   assign {out_data, out_last, out_raw, out_row, out_col, out_frame} = out_beat;

@@ -2,8 +2,6 @@
 module nlm_top_bist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en,
   input  logic        cfg_alive,
   input  logic        start_request,
   input  logic        tiles_on,
@@ -31,7 +29,6 @@ module nlm_top_bist (
 
   state_t state;
   logic   tiles_done;
-  logic   fail_clk;
 
   // Register the done flags before they steer the 48 fail registers. The
   // tiles hold done and the fail bits until the next start or reset, and
@@ -105,15 +102,10 @@ module nlm_top_bist (
 
   // Take the fail bits with the last done. The register port copies them
   // only with a result, so they need no reset.
-  nlm_clock_gate u_fail_gate (
-    .clk        (clk),
-    .enable     (state == BIST_RUN && tiles_done),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (fail_clk)
-  );
-
-  always_ff @(posedge fail_clk) begin
-    fail <= tile_fail;
+  always_ff @(posedge clk) begin
+    if (state == BIST_RUN && tiles_done) begin
+      fail <= tile_fail;
+    end
   end
 
   assign busy = state != BIST_IDLE;

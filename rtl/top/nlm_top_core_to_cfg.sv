@@ -2,8 +2,6 @@
 module nlm_top_core_to_cfg (
   input  logic        clk_core,
   input  logic        core_rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en,
   input  logic        cfg_alive,
   input  logic [2:0]  event_in,
   input  logic        result_valid,
@@ -27,8 +25,6 @@ module nlm_top_core_to_cfg (
   logic        ack_toggle;
   logic        idle;
   logic        start;
-  logic        word_clk;
-  logic        fail_clk;
 
   nlm_sync2 u_ack_sync (
     .clk     (clk_core),
@@ -76,15 +72,10 @@ module nlm_top_core_to_cfg (
     end
   end
 
-  nlm_clock_gate u_word_gate (
-    .clk        (clk_core),
-    .enable     (start),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    word_held <= {pending_result, result_fail, pending_events};
+  always_ff @(posedge clk_core) begin
+    if (start) begin
+      word_held <= {pending_result, result_fail, pending_events};
+    end
   end
 
   // receive side
@@ -104,17 +95,10 @@ module nlm_top_core_to_cfg (
     end
   end
 
-  nlm_clock_gate u_fail_gate (
-    .clk        (cfg_clk),
-    .enable     (!cfg_rst_n || (core_alive && request_seen != ack_toggle && word_held[51])),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (fail_clk)
-  );
-
-  always_ff @(posedge fail_clk) begin
+  always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       fail <= 48'd0;
-    end else begin
+    end else if (core_alive && request_seen != ack_toggle && word_held[51]) begin
       fail <= word_held[50:3];
     end
   end

@@ -86,10 +86,6 @@ module nlm_top_dealer #(
   logic                     marker_due;
   logic                     marker_out;
   logic [BUFFER_DEPTH-1:0]  entry_clk;
-  logic                     write_clk;
-  logic                     read_clk;
-  logic                     head_clk;
-  logic                     bus_clk;
 
   // pack and store the entry
   assign entry = {entry_beat, entry_first, entry_last, entry_raw, entry_sof, entry_row_done, entry_frame_done,
@@ -129,64 +125,34 @@ module nlm_top_dealer #(
   // read pointer has a one-hot copy, so the read needs no decoder.
   assign head_load = committed && (!head_valid || tile_pop || raw_pop);
 
-  // move the write pointers
-  nlm_clock_gate u_write_gate (
-    .clk        (clk),
-    .enable     (!rst_n || halt || entry_write),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || halt) begin
       write_pointer <= '0;
       commit_pointer <= '0;
+      read_pointer <= '0;
+      read_select <= BUFFER_DEPTH'(1);
+      head_valid <= 1'b0;
     end else begin
-      write_pointer <= write_base + 1'b1;
-      if (entry_commit) begin
+      if (entry_write) begin
+        write_pointer <= write_base + 1'b1;
+      end
+      if (entry_write && entry_commit) begin
         commit_pointer <= write_base + 1'b1;
+      end
+      if (head_load) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[BUFFER_DEPTH-2:0], read_select[BUFFER_DEPTH-1]};
+        head_valid <= 1'b1;
+      end else if (tile_pop || raw_pop) begin
+        head_valid <= 1'b0;
       end
     end
   end
 
-  // move the read pointers
-  nlm_clock_gate u_read_gate (
-    .clk        (clk),
-    .enable     (!rst_n || halt || head_load),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    if (!rst_n || halt) begin
-      read_pointer <= '0;
-      read_select <= BUFFER_DEPTH'(1);
-    end else begin
-      read_pointer <= read_pointer + 1'b1;
-      read_select <= {read_select[BUFFER_DEPTH-2:0], read_select[BUFFER_DEPTH-1]};
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (!rst_n || halt) begin
-      head_valid <= 1'b0;
-    end else if (head_load) begin
-      head_valid <= 1'b1;
-    end else if (tile_pop || raw_pop) begin
-      head_valid <= 1'b0;
+    if (head_load) begin
+      head <= oldest;
     end
-  end
-
-  // load the head
-  nlm_clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (head_load),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head <= oldest;
   end
 
   // unpack the head
@@ -250,24 +216,15 @@ module nlm_top_dealer #(
 
   // Clear the shared fields while the tiles are off, so that every input of
   // a tile without power is held at 0. A core reset turns tiles_on off at
-  // its first edge, so these fields need no reset of their own. Their gate
-  // must stay open while tiles_on is low, or the fields keep the last beat
-  // through a power-down.
-  nlm_clock_gate u_bus_gate (
-    .clk        (clk),
-    .enable     (!tiles_on || tile_pop),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (bus_clk)
-  );
-
-  always_ff @(posedge bus_clk) begin
+  // its first edge, so these fields need no reset of their own.
+  always_ff @(posedge clk) begin
     if (!tiles_on) begin
       bus_data <= 64'd0;
       bus_last <= 1'b0;
       bus_sig <= 24'd0;
       bus_filter_shift <= 3'd0;
       bus_frame <= 1'b0;
-    end else begin
+    end else if (tile_pop) begin
       bus_data <= head_data;
       bus_last <= head_last;
       bus_sig <= head_sig;

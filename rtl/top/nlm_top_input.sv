@@ -2,8 +2,6 @@
 module nlm_top_input (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en,
   input  logic        halt,
   input  logic [63:0] hist_data,
   input  logic        hist_valid,
@@ -61,10 +59,6 @@ module nlm_top_input (
   logic        row_end;
   logic        frame_end;
   logic [7:0]  mask;
-  logic        port_clk;
-  logic        beat_clk;
-  logic        frame_clk;
-  logic        code_clk;
 
   // Four beats can still arrive after this decision: two in the pipeline
   // and two accepted at the next edges.
@@ -85,27 +79,10 @@ module nlm_top_input (
     end
   end
 
-  // Take the beat only when it is accepted. Every use of in_data and in_sof
-  // is qualified by in_valid.
-  nlm_clock_gate u_port_gate (
-    .clk        (clk),
-    .enable     (hist_valid && hist_ready),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     in_data <= hist_data;
     in_sof <= hist_sof;
   end
-
-  // clock the beat's followers only behind a beat
-  nlm_clock_gate u_beat_gate (
-    .clk        (clk),
-    .enable     (in_valid),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (beat_clk)
-  );
 
   // classify the beat
   assign start = in_valid && !halt && in_sof && (!frame_open || beat == 2'd0);
@@ -119,7 +96,7 @@ module nlm_top_input (
 
   // code the groups of the beat, ready with its entry
   nlm_top_signature u_signature (
-    .clk  (beat_clk),
+    .clk  (clk),
     .beat (in_data),
     .codes(codes)
   );
@@ -134,14 +111,7 @@ module nlm_top_input (
   end
 
   // keep the frame state
-  nlm_clock_gate u_frame_gate (
-    .clk        (clk),
-    .enable     (!rst_n || halt || in_valid),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (frame_clk)
-  );
-
-  always_ff @(posedge frame_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_open <= 1'b0;
       frame_raw <= 1'b1;
@@ -197,19 +167,12 @@ module nlm_top_input (
     code_slot <= start ? 2'd0 : beat;
   end
 
-  nlm_clock_gate u_code_gate (
-    .clk        (clk),
-    .enable     (entry_beat),
-    .test_enable(test_mode | scan_en),
-    .gated_clk  (code_clk)
-  );
-
-  always_ff @(posedge code_clk) begin
-    if (code_slot == 2'd0) begin
+  always_ff @(posedge clk) begin
+    if (entry_beat && code_slot == 2'd0) begin
       sig_low[5:0] <= codes;
-    end else if (code_slot == 2'd1) begin
+    end else if (entry_beat && code_slot == 2'd1) begin
       sig_low[11:6] <= codes;
-    end else if (code_slot == 2'd2) begin
+    end else if (entry_beat && code_slot == 2'd2) begin
       sig_low[17:12] <= codes;
     end
   end
@@ -245,7 +208,7 @@ module nlm_top_input (
   end
 
   // carry the beat and its tags
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge clk) begin
     entry_data <= in_data;
     entry_mask <= start ? 8'd1 : mask;
     entry_row <= start ? 8'd0 : row;
