@@ -9,7 +9,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core from the netlist, counting each flop at its scan twin's area
+# Sum the netlist's area, counting each flop at its scan twin's area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,14 +24,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $settings(utilization)}]
 
-# Width is the height plus a fixed margin: w * h = core area
-set extra $settings(width_over_height_um)
-set height [expr {(sqrt($extra * $extra + 4.0 * $core_area) - $extra) / 2.0}]
-set width [expr {$height + $extra}]
-
-# Round up to whole rows and sites
+# Keep the outline of release 1.0 (553 rows of 3,040 sites), which the
+# top's floorplan and the tile's abstract are built around. The starting
+# utilization follows the netlist.
 set site NULL
 foreach lib [$db getLibs] {
     set found [$lib findSite $settings(site)]
@@ -41,12 +37,13 @@ foreach lib [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set rows [expr {int(ceil($height / $row_height))}]
-set sites [expr {int(ceil($width / $site_width))}]
+set rows $settings(core_rows)
+set sites $settings(core_sites)
+set starting [expr {($cell_area + $macro_area) / ($rows * $row_height * $sites * $site_width)}]
 initialize_floorplan -site $settings(site) -rows $rows -sites $sites -core_space $settings(core_margin_um)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts [format "\[stage\] floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+puts [format "\[stage\] floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] [expr {100 * $starting}]]
 
 set core [$block getCoreArea]
 set core_lx [$core xMin]

@@ -3,6 +3,8 @@
 # Floorplan
 set settings(utilization) 0.53
 set settings(width_over_height_um) 15.0
+set settings(core_rows) 553
+set settings(core_sites) 3040
 set settings(site) asap7sc7p5t
 
 # Keep the rails and M5 straps off the die edge, so that only the M6 straps
