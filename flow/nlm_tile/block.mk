@@ -44,7 +44,7 @@ $(NLM_TILE_OUT)/synth/nlm_tile.v: $(NLM_TILE_RTL) $(NLM_TILE_SDC) tools/synth.tc
 # Floorplan, power grid and scan flops
 $(NLM_TILE_OUT)/floorplan/nlm_tile.odb: $(NLM_TILE_OUT)/synth/nlm_tile.v $(NLM_TILE_SDC) $(NLM_TILE_SETUP) \
 		flow/common/read_netlist.tcl flow/common/scan_swap.tcl flow/common/pin_side.tcl flow/nlm_tile/floorplan.tcl flow/nlm_tile/pdn.tcl \
-		flow/common/line_ends.tcl
+		flow/common/line_ends.tcl flow/common/bank_straps.tcl
 	@mkdir -p $(@D)
 	BLOCK=nlm_tile SDC_FILE=$(NLM_TILE_SDC) $(call run_layout,flow/nlm_tile/floorplan.tcl,$(@D)/floorplan.log)
 

@@ -31,6 +31,10 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
 
+# Feed the rails beside the banks from both ends
+source flow/common/bank_straps.tcl
+puts "\[stage\] pdn: [add_bank_side_straps $settings(macro_halo_um)] M5 straps added beside the banks"
+
 # Remove the bank vias at the banks' side edges
 # The GDS draws no bank pins, so the deck sees a via pad on a supply bar near
 # a side edge face the end of the signal wire on the pin beside it, 33 nm
