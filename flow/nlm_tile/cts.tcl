@@ -57,10 +57,14 @@ foreach net [$block getNets] {
     }
 }
 
-# Hang each SRAM on the nearest leaf buffer of its own tree that holds no
-# other SRAM. A bank's clock pin loads a leaf like several registers, and two
-# banks on one leaf took its clock-pin slew to 68 ps at the typical corner.
-set used_leaves {}
+# Give each SRAM a leaf buffer of its own, beside its clock pin, fed from the
+# net that feeds the nearest leaf buffer of its tree, so that it sits at the
+# registers' depth. A bank's clock pin loads a leaf like several registers:
+# two banks on one leaf took its clock-pin slew to 68 ps at the typical
+# corner, and a bank hung on a leaf 41 um away took a register's to 62.5 ps.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($settings(macro_halo_um) * $dbu)}]
+set sram_buffer [[ord::get_db] findMaster [lindex $settings(clock_buffers) 0]]
 foreach pair $sram_pins {
     lassign $pair iterm root
     if {![dict exists $leaves $root]} {
@@ -73,9 +77,6 @@ foreach pair $sram_pins {
     set best_distance 0
     foreach leaf [dict get $leaves $root] {
         lassign $leaf net location
-        if {[$net getName] in $used_leaves} {
-            continue
-        }
         lassign $location x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -83,13 +84,25 @@ foreach pair $sram_pins {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        error "no free leaf buffer of the tree of $root for [[$iterm getInst] getName]"
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set bank [[$iterm getInst] getBBox]
+    if {$pin_x - [$bank xMin] < [$bank xMax] - $pin_x} {
+        set x [expr {[$bank xMin] - $halo - [$sram_buffer getWidth] - $dbu / 2}]
+    } else {
+        set x [expr {[$bank xMax] + $halo + $dbu / 2}]
     }
-    lappend used_leaves [$best getName]
-    $iterm connect $best
-    puts [format "\[stage\] %s clock on %s, %.1f um from its buffer" [[$iterm getInst] getName] [$best getName] \
-        [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+    set name [[$iterm getInst] getName]
+    regsub -all {[^A-Za-z0-9]+} $name _ stem
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_${stem}]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_${stem}]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    puts [format "\[stage\] %s clock on a buffer of its own, fed from %s, %.1f um from the nearest leaf buffer" \
+        $name [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 estimate_parasitics -placement
 repair_clock_nets
