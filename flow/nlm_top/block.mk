@@ -82,14 +82,15 @@ $(NLM_TOP_OUT)/grt/nlm_top.odb: $(NLM_TOP_OUT)/cts/nlm_top.odb flow/nlm_top/grt.
 	$(call run_layout,flow/nlm_top/grt.tcl,$(@D)/grt.log)
 
 # Detailed routing, fill, and timing on extracted wires
-$(NLM_TOP_OUT)/route/nlm_top.odb: $(NLM_TOP_OUT)/grt/nlm_top.odb flow/nlm_top/route.tcl flow/nlm_top/report_routed.tcl
+$(NLM_TOP_OUT)/route/nlm_top.odb: $(NLM_TOP_OUT)/grt/nlm_top.odb flow/nlm_top/route.tcl flow/nlm_top/report_routed.tcl \
+		flow/nlm_top/route_markers.tcl
 	@mkdir -p $(@D)
 	BLOCK=nlm_top SDC_FILE=$(NLM_TOP_LAYOUT_SDC) $(NLM_TOP_VIEWS) $(NLM_TOP_CORNERS) \
 	$(call run_layout,flow/nlm_top/route.tcl,$(@D)/route.log)
 
 # Repair of the routed top on its extracted wires
 $(NLM_TOP_OUT)/eco/nlm_top.odb: $(NLM_TOP_OUT)/route/nlm_top.odb flow/nlm_top/eco.tcl flow/nlm_top/report_routed.tcl \
-		flow/nlm_top/channel_logic.tcl
+		flow/nlm_top/channel_logic.tcl flow/nlm_top/route_markers.tcl
 	@mkdir -p $(@D)
 	BLOCK=nlm_top SDC_FILE=$(NLM_TOP_LAYOUT_SDC) $(NLM_TOP_VIEWS) $(NLM_TOP_CORNERS) \
 	$(call run_layout,flow/nlm_top/eco.tcl,$(@D)/eco.log)

@@ -12,6 +12,7 @@ read_db $::env(BUILD_DIR)/nlm_top/route/nlm_top.odb
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 source flow/nlm_top/channel_logic.tcl
+source flow/nlm_top/route_markers.tcl
 set_wire_rc -clock -layer $settings(clock_wire_layer)
 set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_layer) \
     -clock $settings(min_clock_layer)-$settings(max_routing_layer)
@@ -123,13 +124,9 @@ if {$before_setup >= 0 && $before_hold >= 0 && $limits_before == 0 && $route_drc
     # Route them again, then fill
     detailed_route -output_drc $out/drc.rpt -droute_end_iter $settings(route_iterations) \
         -droute_time_limit $settings(route_seconds)
-    set drc_count 0
-    if {[file exists $out/drc.rpt]} {
-        set stream [open $out/drc.rpt]
-        set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
-        close $stream
-    }
+    set drc_count [marker_count $out/drc.rpt]
     puts "\[stage\] eco: detailed route done, $drc_count violations"
+    set drc_count [route_markers_again eco $out/drc.rpt $drc_count]
     filler_placement $settings(filler_cells)
     global_connect
     check_placement

@@ -5,6 +5,7 @@ source flow/common/top_corners.tcl
 read_db $::env(BUILD_DIR)/nlm_top/grt/nlm_top.odb
 set ::clock_tree_built 1
 source flow/common/timing.tcl
+source flow/nlm_top/route_markers.tcl
 set_wire_rc -clock -layer $settings(clock_wire_layer)
 set_routing_layers -signal $settings(min_routing_layer)-$settings(max_routing_layer) \
     -clock $settings(min_clock_layer)-$settings(max_routing_layer)
@@ -30,13 +31,11 @@ if {$overflow eq "" || $overflow > $settings(route_overflow_tracks)} {
 # Detailed route
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $settings(route_iterations) \
     -droute_time_limit $settings(route_seconds) -verbose 1
-set drc_count 0
-if {[file exists $out/drc.rpt]} {
-    set stream [open $out/drc.rpt]
-    set drc_count [regexp -all -line {^\s*violation type} [read $stream]]
-    close $stream
-}
+set drc_count [marker_count $out/drc.rpt]
 puts "\[stage\] route: detailed route done, $drc_count violations"
+
+# Route the nets of the last markers again
+set drc_count [route_markers_again route $out/drc.rpt $drc_count]
 
 # Fill the rows and join every new cell to the supplies
 filler_placement $settings(filler_cells)

@@ -488,8 +488,6 @@ module nlm_top (
   ) u_dealer (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .test_mode         (test_mode),
-    .scan_en           (scan_en),
     .halt              (halt),
     .tiles_on          (tiles_on),
     .entry_write       (entry_write),

@@ -4,8 +4,6 @@ module nlm_top_dealer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        scan_en,
   input  logic        halt,
   input  logic        tiles_on,
   input  logic        entry_write,
@@ -85,24 +83,15 @@ module nlm_top_dealer #(
   logic                     marker_sent;
   logic                     marker_due;
   logic                     marker_out;
-  logic [BUFFER_DEPTH-1:0]  entry_clk;
 
   // pack and store the entry
   assign entry = {entry_beat, entry_first, entry_last, entry_raw, entry_sof, entry_row_done, entry_frame_done,
                   entry_mask, entry_data, entry_row, entry_col, entry_frame, entry_filter_shift, entry_sig};
   assign write_base = entry_drop ? commit_pointer : write_pointer;
 
-  // clock each entry on its own writes
-  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
-    nlm_clock_gate u_clock_gate (
-      .clk        (clk),
-      .enable     (entry_write && write_base[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(i)),
-      .test_enable(test_mode | scan_en),
-      .gated_clk  (entry_clk[i])
-    );
-
-    always_ff @(posedge entry_clk[i]) begin
-      store[i] <= entry;
+  always_ff @(posedge clk) begin
+    if (entry_write) begin
+      store[write_base[ADDRESS_WIDTH-1:0]] <= entry;
     end
   end
 
