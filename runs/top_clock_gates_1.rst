@@ -155,9 +155,49 @@ printed by ``make power-window`` is still 21,158 to 23,716 ns, and the
 workload figures stay at 32.000 tile cycles and 4.000 burst cycles a
 histogram.
 
+Gates in the layout
+-------------------
+
+Two layouts were tried, and release 1.1 keeps none of the top's gates.
+
+1. All 40 gates (commit c0e4f6d). The other 24 gates save nothing in the
+   steady window, where the input runs at the row burst in every cycle;
+   their savings lie in start-up, drain and idle cycles, which do not count
+   towards the power targets. Their trees crowded the clock root at the
+   south mouth of the spine: the first global route overflowed by 10 tracks
+   there and detailed routing left 677 faults. Commit 36cf3bf took those 24
+   gates and the four-state case ``bus_gate_rail`` back out.
+2. The 16 spine buffer entry gates alone (runs top-gates-2 and
+   top-gates-3). Each enable is ``entry_write && write_base == i``, with
+   ``test_mode | scan_en`` on the test enable; the store has no reset and
+   BIST does not write it. The 16 entries each spread over the same 80 by
+   30 um of the spine, bit by bit, so 16 gated trees overlapped there, next
+   to the mouth of the centre channel. In top-gates-2 (with the tile views of commit
+   7d9aa12) the first route fitted, but the repaired layout missed setup by
+   55.5 ps at the slow corner on the histogram inputs, whose detailed routes
+   ran up to twice the global route's length. With the tile's final views
+   the same RTL overflowed by 45 tracks at the mouth in the first route. In top-gates-3 the gates were
+   moved to the middle of their registers before the trees were built: the
+   first route overflowed by 1 track, routing ended clean after one round
+   on its last marker, with setup +64.1 ps and hold +7.8 ps, but four slews
+   were over the limit, and the ECO's rerouted repair left 17 router faults
+   in the centre channel that three rounds did not clear.
+
+Release 1.1 therefore has the top RTL of release 1.0, and no top register
+that drives a tile input is behind a new gate. The check that every tile
+input is 0 while ``VDD_NLM`` is off is the four-state bypass test
+(``tile_inputs`` in ``tests/fourstate``), as in release 1.0. The top's own
+logic over the steady window falls from 18.101 to 16.870 mW (run
+top-rtl10-1) through the layout alone, with 1,700 hold buffers in place of
+2,835 and 5,673 repeaters in place of 6,128. Its flow differs from release
+1.0's in the scan chain order (commit 805e7ee) and in the tile's views; which
+of them took the hold buffers down was not isolated. That misses the 10% target; the
+gating of the spine buffer, which the record counts at about 1.9 mW, is the
+step that would meet it, once its trees no longer overlap the channel's
+mouth.
+
 Not checked
 -----------
 
-The layout, sign-off power, equivalence and the top's mutant draw were not
-run on this RTL. The mutant draw may now find survivors in gate enables,
-since an enable that opens too often changes power and not function.
+Sign-off power of top-gates-3 was not run, since its ECO did not finish
+clean. Equivalence and the mutant draw were not run on the gated RTL.
