@@ -184,15 +184,6 @@ All of it runs on ``clk_core`` but the pass-through and the register port.
    then stays 0 until a later BIST finishes. A start refused while the tiles
    are off runs no BIST.
 
-The wide register groups of the top take their clock through a clock gate
-that opens only in the cycles that can change them. Each of the 16 entries
-of the spine buffer has its own gate, which opens on a write to that entry.
-The dealer's pointers, head and bus fields, the input stage's beat
-registers, the arbiter's ``out_``, skid, fill tags and result count, the BIST
-fail bits, the status word and the core's configuration have one gate each.
-The gate of a group with a reset also opens while the reset is asserted, and
-every gate opens on ``test_mode`` or ``scan_en``.
-
 Tile pipeline
 ~~~~~~~~~~~~~
 
@@ -201,7 +192,9 @@ Tile pipeline
    and the signature into a signature bank.
 2. Signature window. The 9x9 signatures around the current pixel are held in
    registers. For each new pixel one column of nine signatures is read and
-   shifted in. At a row start the other eight columns are read.
+   shifted in. At a row start the other eight columns are read. The window
+   holds still while a pixel is scored, and the distance units take each
+   candidate's patch through a column multiplexer on the step.
 3. Distance units. ``NUM_DIST_UNITS`` units each score one candidate a cycle.
    The 49 candidates take ``ceil(7 / NUM_DIST_UNITS)`` passes of seven cycles.
    The parameter can be set from 2 to 7. It is 2, the value whose synthesized
@@ -217,6 +210,10 @@ Tile pipeline
    The first result of a row is released no earlier than 192 cycles after
    the row starts (see Throughput).
 7. BIST engine for the six SRAMs.
+
+Register groups that change only on a valid or a load condition take their
+clock through a clock gate that opens on that condition (about 60 gates in
+the tile). Registers with a reset keep the free clock.
 
 A pixel starts as soon as its data and the units are free. At every
 ``NUM_DIST_UNITS`` from 2 to 7, the steady-state service time is at most 30
@@ -309,8 +306,7 @@ Clocks
    * - ``clk_core``
      - 1.0 ns (10 ns in shift)
      - south pin
-     - top registers, directly or through their group's clock gate, a clock
-       gate for each tile, each tile's own tree
+     - top registers, a clock gate for each tile, each tile's own tree
    * - ``clk_isp``
      - 1.25 ns (10 ns in shift)
      - west pin
@@ -416,8 +412,7 @@ clamp enable is a ``clk_core`` register, and ``test_mode`` forces the clamps
 open so that the tiles' scan outputs pass. While the rail is off, the top
 holds every tile input at 0: the clock by its gate, ``scan_in`` by AND2
 gates on VDD that only ``test_mode`` opens, and the rest by registers held
-clear. The clock gate of the dealer's bus fields must open while
-``tiles_on`` is low, because those fields clear only on a clock edge. ``test_mode`` and ``scan_en`` reach the tiles straight from their pins,
+clear. ``test_mode`` and ``scan_en`` reach the tiles straight from their pins,
 which are 0 outside test. The power sequence is in the interface page.
 
 The static drop limit is 3% of each rail at 1.25 times the peak load. It is
