@@ -747,3 +747,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - 1,715.7 (cells), from 2,086.2, with about 1,990 flop clock events a cycle saved in the steady window
      - ``top_clock_gates_1.rst``
+   * - tile-mut-5
+     - tile, sign-off mutants, default seed, release 1.1 clock gates
+     - 6d6f745
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 26 of 30, control 17 of 20; 2 new survivors in the queue's merge, never reached by the bench
+     - ``mutant_survivors_4.rst``
