@@ -758,3 +758,102 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - passed; 26 of 30, control 17 of 20; 2 new survivors in the queue's merge, never reached by the bench
      - ``mutant_survivors_4.rst``
+   * - power-1-0-whole
+     - both levels, release 1.0 layouts, power and ir alone, whole workload run
+     - 27cafac
+     - sign-off (power, ir)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile 32.135 mW (logic 10.603), top 274.78 mW (own logic 17.699); drop tile 0.326% / 0.329%, top 1.403% / 1.505% / 1.741%
+     - ``power_1_0.rst``
+   * - power-1-0-window
+     - both levels, release 1.0 layouts, power and ir alone, steady window 21,158 to 23,716 ns
+     - 27cafac, window of 7bed32f
+     - sign-off (power, ir)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tile 34.078 mW (logic 12.258), top 290.72 mW (own logic 18.101); drop tile 0.332% / 0.335%, top 1.411% / 1.596% / 1.846%
+     - ``power_1_0.rst``
+   * - tile-w1
+     - tile, window held still, power alone over the window
+     - 942f8c0
+     - route, sign-off (power)
+     - +40.5
+     - 0
+     - +8.9
+     - 0
+     - n/a
+     - 31.12 mW, logic 9.35 mW
+     - ``tile_power_1.rst``
+   * - tile-rec-1
+     - tile, every power change, whole sign-off with ``--record``
+     - 7d9aa12
+     - sign-off
+     - +43.6
+     - 0
+     - +8.8
+     - 0
+     - 0 judged markers
+     - SIGNOFF FAIL: drop 0.414% of 0.4% (VDD_NLM) and clock slew 62.5 ps of 60 at TT; 28.834 mW
+     - ``tile_power_1.rst``
+   * - tile-ir-1
+     - tile, bank side straps and SRAM leaf buffers, power, ir, clocks, slack and electrical alone
+     - f57fb41
+     - sign-off (5 checks)
+     - +43.2
+     - 0
+     - +9.8
+     - n/a
+     - n/a
+     - all passed; 28.985 mW, logic 7.207 mW; drop 0.314% / 0.300%
+     - ``tile_power_1.rst``
+   * - tile-rec-2
+     - tile, whole sign-off with ``--record`` on the release 1.1 tile
+     - f57fb41
+     - sign-off
+     - +43.2
+     - 0
+     - +9.8
+     - 0
+     - 0 judged markers in 55 windows
+     - SIGNOFF PASS, 28 checks, 32 min; 7,125.0 um2
+     - ``tile_power_1.rst``
+   * - top-gates-2
+     - top, 16 spine buffer entry gates, tile views of 7d9aa12
+     - 7d9aa12
+     - ECO
+     - -55.5
+     - -169.5
+     - +5.2
+     - 0
+     - 0
+     - setup missed on the histogram inputs
+     - ``top_clock_gates_1.rst``
+   * - top-gates-3
+     - top, 16 entry gates moved to the middle of their registers, final tile views
+     - f81906a with the gates
+     - global route, route, ECO
+     - +64.1 routed
+     - 0
+     - +7.8 routed
+     - 1
+     - 17 router faults left by the ECO
+     - stopped
+     - ``top_clock_gates_1.rst``
+   * - top-rtl10-1
+     - top, release 1.0 top RTL, final tile views, power alone over the window
+     - 973922f
+     - ECO, sign-off (power)
+     - +79.3
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - own logic 16.870 mW
+     - ``top_clock_gates_1.rst``

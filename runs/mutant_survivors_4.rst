@@ -19,7 +19,7 @@ Draw
 
 The draw was repeated in this clone with sign-off's mutants check alone::
 
-  signoff run signoff/nlm_tile.toml --only mutants -j 3 --out /var/cache/nlm/hD_mut
+  signoff run signoff/nlm_tile.toml --only mutants -j 3 --out MUTANTS_OUT
 
 It left the same seven survivors, under the same numbers, as the sign-off
 run, and took 9 min 57 s::
