@@ -74,7 +74,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Every loaded net annotated. Unused outputs of adder cells have no net in
-# the SPEF, so drivers without loads are set aside.
+# the SPEF, or no net at all in the netlist, so drivers without loads are set
+# aside.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set stream [open $out/annotation.rpt]
 set annotation [read $stream]
@@ -90,8 +91,8 @@ foreach line [split $annotation "\n"] {
     }
     set pin [get_pins -quiet $name]
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0
-        && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0)} {
         incr unloaded
     } else {
         lappend unannotated $name
