@@ -51,7 +51,10 @@ set settings(clock_max_skew_ps) 30
 set settings(sram_clock_pin) clk
 
 # Repair margins, in ps
-set settings(setup_margin_ps) 10
+# Flat timing in capture mode adds a delay where the inputs of a full adder
+# switch together, up to 69 ps along the fetch's weight sum, which the tile's
+# own timing leaves out. Repair keeps 40 ps of setup in hand to cover it.
+set settings(setup_margin_ps) 40
 set settings(hold_margin_ps) 10
 
 # Filler of each threshold, widest first, so that every gap finds one with
