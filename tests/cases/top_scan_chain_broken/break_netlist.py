@@ -9,7 +9,7 @@ import sys
 
 INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINVDC)\w*_ASAP7_75t_\w+$")
 
 
 def parse(netlist):
