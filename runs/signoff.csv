@@ -1,18 +1,18 @@
 name,figure,value
 nlm_tile,bench_burst_cycles_per_histogram,4
 nlm_tile,bench_tile_cycles_per_histogram,32
-nlm_tile,cell_area_um2,7124.97
+nlm_tile,cell_area_um2,7138.88
 nlm_tile,core_area_um2,24510.7
 nlm_tile,die_area_um2,24850.4
 nlm_tile,excepted_endpoints,0
 nlm_tile,exceptions,6
-nlm_tile,hold_slack_ns,0.009818
+nlm_tile,hold_slack_ns,0.009764
 nlm_tile,period_ns,1
-nlm_tile,power_mw,28.9852
-nlm_tile,setup_slack_ns,0.043169
+nlm_tile,power_mw,28.9039
+nlm_tile,setup_slack_ns,0.070027
 nlm_tile,synth_cells,41277
 nlm_tile,timed_endpoints,55728
-nlm_tile,wire_length_um,278773
+nlm_tile,wire_length_um,282982
 nlm_top,bench_burst_cycles_per_histogram,4
 nlm_top,bench_tile_cycles_per_histogram,32
 nlm_top,cell_area_um2,3252.11
