@@ -95,8 +95,8 @@ zero-delay activity does not count such glitches. They reach the distance
 units' first-stage logic, as the rotating window's outputs did before.
 Their power was not measured. It is bounded by the switching power of the
 multiplexers and the first-stage logic counted again, which is part of the
-tile's 2.55 mW of combinational power after the change (run tile-ir-1): even
-if all of that were doubled, the tile's logic would be 9.76 mW, still 20%
+tile's 2.45 mW of combinational power after the change (run tile-rec-3): even
+if all of that were doubled, the tile's logic would be 9.58 mW, still 22%
 below release 1.0's 12.26 mW.
 
 Layout changes for the new clock gates
@@ -112,6 +112,9 @@ Layout changes for the new clock gates
   buffers there: 2.61 mV on VDD_NLM over the window, 0.414% against the
   0.4% bar (run tile-rec-1). The grid adds a strap pair at such edges
   (commit b119144).
+- Flat timing in capture mode missed setup by 11.8 ps on the fetch's weight
+  sum, between two of the new gates' subtrees. The tile's repair now keeps
+  40 ps of setup in hand (commit 0bb2a41, ``flat_capture_1.rst``).
 
 Results over the steady window
 ------------------------------
@@ -152,39 +155,45 @@ Sign-off power and ir alone (``--only``, own ``--out``), window 21,158 to
      - 7.207 mW
      - 0.314% / 0.300%
      - power, ir, clocks, slack, electrical passed
+   * - tile-rec-3
+     - 0bb2a41
+     - 28.904 mW
+     - 7.125 mW
+     - 0.315% (worst net)
+     - whole sign-off with ``--record``: SIGNOFF PASS; repair margin 40 ps
 
-By kind at tile-ir-1 against release 1.0 (``breakdown.py``):
+By kind at tile-rec-3 against release 1.0 (``breakdown.py``):
 
 .. list-table::
    :header-rows: 1
 
    * - kind
      - release 1.0 mW
-     - tile-ir-1 mW
+     - tile-rec-3 mW
    * - registers
      - 6.250
-     - 2.397
+     - 2.402
    * - clock tree
      - 2.274
-     - 1.258
+     - 1.262
    * - clock gates (24 to 62)
      - 0.043
      - 0.180
    * - repeaters
      - 0.628
-     - 0.705
+     - 0.730
    * - hold buffers
      - 0.124
-     - 0.087
+     - 0.086
    * - port buffers
      - 0.015
-     - 0.030
+     - 0.011
    * - logic
      - 2.925
-     - 2.549
+     - 2.454
    * - logic power
      - 12.258
-     - 7.207 (-41.2%)
+     - 7.125 (-41.9%)
 
 The window's flops are now clocked 0.14 of cycles (0.76 before) and draw
 0.41 mW (2.70 before). Synthesis: 42,210 to 41,277 cells and 6,009.3 to
@@ -192,9 +201,12 @@ The window's flops are now clocked 0.14 of cycles (0.76 before) and draw
 The tile keeps its outline of 553 rows of 3,040 sites; the synthesized
 starting utilization is 52.9% against the specification's 53%.
 
+Over the whole workload run the tile draws 27.233 mW with 5.727 mW of
+logic, against 32.135 and 10.603 mW at release 1.0 (-46.0%; run
+tile-whole-1-1, sign-off power alone with the window taken out of a copy of
+the configuration).
+
 Not run
 -------
 
-No glitch power (see above). The whole-run figure of the new tile comes from
-its whole sign-off run, which counts the window too; a whole-run power
-figure of the new tile needs a run without the window and was not made.
+No glitch power (see above).
