@@ -857,3 +857,14 @@ used; a run on work that was committed later names the commit that holds it.
      - 0
      - own logic 16.870 mW
      - ``top_clock_gates_1.rst``
+   * - top-mut-5
+     - top, sign-off mutants, default seed, release 1.1 tiles
+     - 4b43559
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed; 28 of 30, control 16 of 20; 2 new survivors, the fourth selected entry (equivalent) and a merge that clears entry 3's beat flag (not reached)
+     - ``mutant_survivors_5.rst``
