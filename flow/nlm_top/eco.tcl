@@ -50,6 +50,30 @@ set before_setup [sta::worst_slack -max]
 set before_hold [sta::worst_slack -min]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits_before.rpt
 set limits_before [file size $out/limits_before.rpt]
+
+# Worst slew against its limit less the ECO's margin
+# Sign-off's extraction and delay calculation put the slew of some long nets
+# well above the layout tool's: 351 ps against 254 ps at one input, where the
+# limit is 320 ps. The ECO repairs every slew within its margin of the limit.
+report_check_types -max_slew -digits 1 > $out/slew_worst.rpt
+set stream [open $out/slew_worst.rpt]
+set slew_report [read $stream]
+close $stream
+set worst_slew_line ""
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> slew_limit slew]} {
+        set worst_slew_line $line
+        break
+    }
+}
+if {$worst_slew_line eq ""} {
+    error "eco: no worst slew in the slew report"
+}
+set slew_margin [expr {$settings(eco_slew_margin_pct) / 100.0}]
+if {$slew > $slew_limit * (1.0 - $slew_margin)} {
+    puts "\[stage\] eco: slew $slew ps within $settings(eco_slew_margin_pct)% of its $slew_limit ps limit"
+    incr limits_before
+}
 set route_drc 0
 set stream [open $::env(BUILD_DIR)/nlm_top/route/summary.txt]
 foreach line [split [read $stream] "\n"] {
@@ -76,7 +100,7 @@ if {$before_setup >= 0 && $before_hold >= 0 && $limits_before == 0 && $route_drc
     # Repair on the routed wires
     remove_fillers
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $settings(eco_slew_margin_pct)
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin 0
 

@@ -76,6 +76,8 @@ set settings(hold_margin_ps) 5
 set settings(route_iterations) 64
 set settings(route_overflow_tracks) 10
 set settings(route_seconds) 1800
+# Share of each slew limit that the routed repair keeps in hand, in percent
+set settings(eco_slew_margin_pct) 30
 # Rounds that route the nets of leftover markers again
 set settings(route_marker_rounds) 3
 set settings(filler_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
