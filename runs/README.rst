@@ -868,3 +868,113 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - passed; 28 of 30, control 16 of 20; 2 new survivors, the fourth selected entry (equivalent) and a merge that clears entry 3's beat flag (not reached)
      - ``mutant_survivors_5.rst``
+   * - flat-1-1
+     - both levels flat, tile of f57fb41 in the top of 973922f, every mode at SS and FF
+     - 973922f
+     - flat timing
+     - -11.8 (capture, SS)
+     - -118.4
+     - +5.3
+     - n/a
+     - n/a
+     - failed in capture at SS on the fetch's weight sum, passed elsewhere
+     - ``flat_capture_1.rst``
+   * - flat-1-2
+     - capture at SS, tile with 40 ps repair margin in the top of flat-1-1
+     - 0bb2a41
+     - flat timing
+     - +25.3
+     - 0
+     - +18.2 (SS)
+     - n/a
+     - n/a
+     - passed
+     - ``flat_capture_1.rst``
+   * - tile-rec-3
+     - tile, whole sign-off with ``--record``, repair margin 40 ps
+     - 0bb2a41
+     - sign-off
+     - +70.0
+     - 0
+     - +9.8
+     - 0
+     - 0 judged markers in 55 windows
+     - SIGNOFF PASS, 28 checks; 7,138.9 um2; 28.904 mW over the window, logic 7.125 mW; drop 0.315%
+     - ``tile_power_1.rst``
+   * - tile-whole-1-1
+     - tile, power alone over the whole workload run
+     - 0bb2a41
+     - sign-off (power)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27.233 mW, logic 5.727 mW
+     - ``tile_power_1.rst``
+   * - top-rec-2
+     - top, whole sign-off with ``--record`` on the tile of tile-rec-3
+     - 34bc78d
+     - sign-off
+     - +31.6
+     - 0
+     - +6.2
+     - 0
+     - 0 judged markers in 504 windows
+     - SIGNOFF FAIL: two slews over 320 ps (351 ps at rebuffer1993/A), which the ECO had read at 254 ps
+     - none
+   * - top-rec-3
+     - top, whole sign-off with ``--record``, ECO slew margin 30%
+     - c4e6cf5
+     - sign-off
+     - +32.5
+     - 0
+     - +10.8
+     - 0
+     - 0 judged markers in 504 windows
+     - SIGNOFF PASS, 29 checks, 52 min; 3,119.8 um2; 248.48 mW over the window, own logic 17.244 mW; drop VDD 1.42%, VDD_NLM 1.35%, VSS 1.57%
+     - README, Release 1.1
+   * - top-whole-1-1
+     - top, power alone over the whole workload run, each tile at 27.233 mW
+     - c4e6cf5
+     - sign-off (power)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 234.77 mW, own logic 16.902 mW
+     - README, Release 1.1
+   * - flat-1-3
+     - both levels flat on the layouts of tile-rec-3 and top-rec-3, every mode at SS and FF
+     - c4e6cf5
+     - flat timing
+     - +25.3 (capture, SS)
+     - 0
+     - +10.3
+     - n/a
+     - n/a
+     - passed in every mode, both bad cases refused
+     - none
+   * - targets-1-1
+     - target check on the layouts and reports of tile-rec-3 and top-rec-3
+     - c4e6cf5
+     - target check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 of 16 targets met, bad case refused
+     - none
+   * - own-1-1
+     - scan shift of the final tile and top, BIST on the final netlists, ``make test``
+     - c4e6cf5
+     - own scripts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passed: 9,166 and 82,746 scan bits, pwr_req 1 in all 4,533 samples, BIST of 48 SRAMs, four-state bypass; every bad case refused
+     - none

@@ -117,3 +117,119 @@ What was not run or stays open
   its records, with ``CI=true`` and an empty HOME: 8 steps passed in
   11 min 29 s (run ci-4).
 * Power and static drop rest on the SRAMs' typical-only models.
+
+Targets at release 1.0
+----------------------
+
+These are the README's figures at release 1.0. Each names the run (see the
+runs table) and the commit that made it. Figures through the SRAMs rest on
+their typical-only models and are estimates, as are power and static drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - tile sign-off, every mode and corner
+     - SIGNOFF PASS
+     - SIGNOFF PASS with the release bars, 29 checks
+     - signoff-clean-3, 27cafac
+   * - top sign-off, every mode and corner
+     - SIGNOFF PASS
+     - SIGNOFF PASS with the release bars, 30 checks
+     - signoff-clean-3, 27cafac
+   * - tile slack, clk_core at SS with 5% OCV and 3% uncertainty
+     - at least 0
+     - +38.7 ps setup at SS, +9.0 ps hold at FF
+     - signoff-clean-3, 27cafac
+   * - top slack, tiles by their views
+     - at least 0
+     - +24.4 ps setup at SS, +5.4 ps hold at FF, every mode
+     - signoff-clean-3, 27cafac
+   * - flat timing of both levels
+     - slack at least 0
+     - +30.8 ps setup at SS, +5.6 ps hold at FF, every mode
+     - signoff-clean-3, 27cafac
+   * - throughput per tile
+     - at most 32 cycles a histogram
+     - 32.0
+     - signoff-clean-3 (bench workload), 27cafac
+   * - input rate at the row burst
+     - at most 4 cycles a histogram
+     - 4.0
+     - signoff-clean-3 (bench workload), 27cafac
+   * - pass-through latency
+     - at most 5 clk_isp cycles
+     - 4
+     - bench passthrough, 2e575f1
+   * - tile result register to ``out_``
+     - one clk_core cycle
+     - one cycle (RTL structure, timed in the top)
+     - signoff-clean-3, 27cafac
+   * - SLVT share
+     - at most 32% of cells
+     - tile 5.2%, top 6.1%, die 5.2%
+     - signoff-clean-3 (target check), 27cafac
+   * - tile starting utilization
+     - 53%
+     - 54.0% placed
+     - signoff-clean-3 (target check), 27cafac
+   * - outline
+     - tile at most 25,000 um2, top at most 245,000 um2
+     - tile 165.24 x 150.39 um (24,850 um2), top 694.116 x 351.270 um
+       (243,822 um2), with every shape inside the outline
+     - signoff-clean-3 (goals), 27cafac
+   * - top aspect ratio and channels
+     - about 2:1, channels at most 12 um
+     - 1.98, channels 5.13 to 7.34 um
+     - signoff-clean-3 (target check), 27cafac
+   * - routing layers
+     - tile M1 to M6, top M1 to M7
+     - as limited, checked by sign-off routing and the floorplan checks
+     - signoff-clean-3, 27cafac
+   * - tile cells
+     - about 26,000 in the specification's estimate, 52,000 ceiling
+     - 42,210 synthesized at 2 distance units, 46,318 placed without taps
+       and fill (the plan's budget follows these counts)
+     - signoff-clean-3, 27cafac
+   * - top's own cells
+     - about 16,000 in the specification's estimate
+     - 14,368 synthesized, 23,627 placed without taps and fill
+     - signoff-clean-3, 27cafac
+   * - whole die
+     - about 224,000 placed cells in the specification's estimate
+     - 394,171 placed without taps and fill, 48 SRAMs
+     - signoff-clean-3 (target check), 27cafac
+   * - static IR drop, tile
+     - 0.4% at peak load (0.5% at 1.25 times)
+     - 0.33%
+     - signoff-clean-3, 27cafac
+   * - static IR drop, top
+     - 2.0% at peak load (2.5% at 1.25 times)
+     - VDD 1.40%, VDD_NLM 1.51%, VSS 1.74%
+     - signoff-clean-3, 27cafac
+   * - scan chains
+     - at most 1,300 flops
+     - tile 1,111 to 1,112 (eight a tile), top 163 to 1,028
+     - signoff-clean-3 (target check), 27cafac
+   * - tile and top registers on a shared path
+     - within 30 ps
+     - tile minus top -25.9 to +3.3 ps at SS, -16.9 to +3.9 ps at FF
+     - signoff-clean-3 (target check), 27cafac
+   * - scan shift through every chain of the final tile and top
+     - every bit, pwr_req 1 in test mode
+     - tile 9,166 bits on 8 chains, top 82,746 bits on 70 chains with
+       pwr_req 1 throughout
+     - signoff-clean-3, 27cafac
+   * - BIST of all 48 SRAMs on the final netlists
+     - passes
+     - passed on the routed top with the routed tile in all eight tiles;
+       gatesim with the BIST run passed at both levels
+     - signoff-clean-3, 27cafac
+   * - four-state bypass with unknown tile outputs and a power cycle
+     - no unknown output, data intact, denoising resumes
+     - passed: 3,840 raw and 3,840 denoised histograms checked over two
+       power-ups and a power-down
+     - signoff-clean-3 (``make test``), 27cafac
