@@ -348,6 +348,18 @@ SRAM power, with 1.2 mW added to each 256x128 to reach its specified 4.0 mW
 (the plan, Power). The activity comes from a run without cell delays, so
 glitch power is left out.
 
+Release 1.1 judges power and static drop over the workload's steady window
+instead, 21,158 to 23,716 ns of the run, where the tiles score rows 3 and 4
+of the middle frame while the next frame arrives at the row burst and every
+pass-through bit toggles. This is the specification's peak load. Over that
+window the release 1.1 layouts draw 248.5 mW: 231.2 mW in the eight tiles
+(28.90 mW each, 7.13 mW of it logic) and 17.2 mW in the top's own logic,
+against 290.7 mW for release 1.0 over the same window. Over the whole run
+they draw 234.8 mW, against 274.8 mW. The static drop over the window is
+0.31% in the tile and 1.42% (VDD), 1.35% (VDD_NLM) and 1.57% (VSS) in the
+top. Release 1.1 changes no port, pin, budget or view format; the views of
+release 1.1 are handed off only after its release run.
+
 Power sequence
 --------------
 
