@@ -978,3 +978,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - passed: 9,166 and 82,746 scan bits, pwr_req 1 in all 4,533 samples, BIST of 48 SRAMs, four-state bypass; every bad case refused
      - none
+   * - signoff-clean-4
+     - both levels, ``make signoff`` on a clean checkout with the release bars
+     - 0d86e71
+     - GDS, sign-off
+     - +70.0 tile
+     - 0
+     - +9.8 tile
+     - n/a
+     - 0 judged markers in the tile
+     - stopped in the top's part: tile SIGNOFF PASS with the release bars, record matched; top 25 checks passed, none failed, when stopped
+     - ``release_1_1.rst``
