@@ -1099,3 +1099,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - 8 steps passed, 0 failed, in 14 min 08 s
      - none
+   * - signoff-clean-6
+     - both levels, ``make signoff`` on a clean checkout with the release bars (release 1.2)
+     - c9f542b
+     - GDS, sign-off, own scripts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - running since 01:49:38 UTC on 2026-12-25
+     - none yet
