@@ -334,7 +334,8 @@ Registers
 ~~~~~~~~~
 
 ``cfg_addr`` selects a 32-bit register. Unused bits read 0. An address that is
-not listed reads 0, ignores writes and is acknowledged like a read.
+not listed (8 to 255) reads 0, ignores writes and is acknowledged like a read.
+From release 1.3 such an access also sets ``STATUS.BAD_ADDR``.
 
 .. list-table::
    :header-rows: 1
@@ -347,8 +348,9 @@ not listed reads 0, ignores writes and is acknowledged like a read.
    * - 0
      - ``ID``
      - RO
-     - 0x4E4C4D01
-     - design identifier
+     - 0x4E4C4D02
+     - design identifier: 0x4E4C4D02 from release 1.3, 0x4E4C4D01 in
+       releases 1.0 to 1.2
    * - 1
      - ``CTRL``
      - RW
@@ -412,6 +414,11 @@ histogram banks 0 to 3, 4 and 5 the signature banks 0 and 1.
      - ``BIST_REFUSED``
      - sticky, W1C
      - a BIST start came while the tiles were off
+   * - 4
+     - ``BAD_ADDR``
+     - sticky, W1C
+     - an access, read or write, went to an address that the register table
+       does not list (from release 1.3; reads 0 in releases 1.0 to 1.2)
    * - 8
      - ``RAW_NOW``
      - live
@@ -443,6 +450,12 @@ histogram banks 0 to 3, 4 and 5 the signature banks 0 and 1.
 
 Sticky bits are set by the core or the power controller and cleared by
 writing 1 to them. If a set and a clear meet in one cycle, the bit stays set.
+``BAD_ADDR`` is set by the register port itself, on the ``cfg_clk`` edge on
+which ``cfg_ack`` rises for the access to an unlisted address; the access is
+otherwise unchanged (it reads 0, ignores the write and is acknowledged like a
+read). A write to ``STATUS`` clears bit 4 where its data has a 1 and leaves
+the other sticky bits as its data says. All sticky bits are cleared by
+``rst_cfg_n``.
 Live bits reach ``STATUS`` through a synchronizer and can lag the core by up
 to four ``cfg_clk`` cycles.
 
@@ -479,6 +492,11 @@ Requests that meet
      - the access is abandoned, ``cfg_ack`` stays 0
    * - ``STATUS`` write of 1 while the bit is being set
      - the bit stays set
+   * - ``STATUS.BAD_ADDR`` set and cleared in one cycle (release 1.3)
+     - cannot meet: the port serves one access at a time, a set needs an
+       access to an unlisted address and a clear a write to ``STATUS``, and
+       a write to an unlisted address ignores its data. A write of 1 to bit
+       4 in the access after the bad one clears the bit.
 
 Power handshake
 ---------------
