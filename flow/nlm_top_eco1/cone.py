@@ -3,7 +3,6 @@
 
 import argparse
 import gzip
-import hashlib
 import re
 from random import Random
 import sys
