@@ -1100,13 +1100,13 @@ used; a run on work that was committed later names the commit that holds it.
      - 8 steps passed, 0 failed, in 14 min 08 s
      - none
    * - signoff-clean-6
-     - both levels, ``make signoff`` on a clean checkout with the release bars (release 1.2)
+     - both levels, ``make signoff`` on a clean checkout with the release bars (release 1.2), then ``make handoff`` and ``make handoff-case``
      - c9f542b
-     - GDS, sign-off, own scripts
+     - GDS, sign-off, own scripts, hand-off
+     - +70.0 tile, +59.6 top
+     - 0
+     - +9.8 tile, +5.7 top
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - running since 01:49:38 UTC on 2026-12-25
-     - none yet
+     - 0 judged markers at both levels
+     - SIGNOFF PASS at both levels with ``--release``, records matched (16 and 17 figures); every own script passed; 1 h 19 min; hand-off views built and read back, four bad views refused
+     - ``release_1_2.rst``
