@@ -218,7 +218,30 @@ run at 10 ns.
      - 0.244 / 0.184 / 0.149
      - 4
 
-The hold uncertainty is 8 ps on every clock. The insertion delay is the mean
+The hold uncertainty is 8 ps on every clock.
+
+No crosstalk is analysed in this block. Sign-off has no crosstalk delay or
+noise analysis, the top's flow turns the layout tool's crosstalk repair
+off, and from release 1.2 the top's hold repair stops at its margin. Judge
+crosstalk in your own analysis against the margins of release 1.2's clean
+run (signoff-clean-6), every mode included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at FF
+   * - ``nlm_tile``
+     - +70.0 ps
+     - +9.8 ps
+   * - ``nlm_top``, tiles by their views
+     - +59.6 ps
+     - +5.7 ps
+   * - flat, top with the tiles' netlists
+     - +25.3 ps (capture)
+     - +7.0 ps
+ The insertion delay is the mean
 clock arrival at the top's port registers, which is the reference of every
 port budget. It was measured by sign-off's clock check of run signoff-top-3
 on the routed top, and the last column gives the largest distance of a port
@@ -359,10 +382,11 @@ they draw 234.8 mW, against 274.8 mW. The static drop over the window is
 0.31% in the tile and 1.42% (VDD), 1.35% (VDD_NLM) and 1.57% (VSS) in the
 top. These are the figures of run signoff-clean-5 on 17e945f, and the whole
 run's of runs tile-whole-1-1 and top-whole-1-1 on the same layouts. Release
-1.1 changes no port, pin, budget or view format. Release 1.2, not yet
-released, changes only the top's layout: in run top-rec-4 on 2692f74 the
-top's own logic draws 15.8 mW over the window, and the static drop on VDD is
-0.99%; no port, pin, budget or view format changes.
+1.1 changes no port, pin, budget or view format. Release 1.2 (c9f542b)
+changes only the top's layout: in its clean run signoff-clean-6 the top
+draws 247.0 mW over the window, 15.8 mW of it in the top's own logic, and
+the static drop is 0.99% on VDD, 1.35% on VDD_NLM and 1.57% on VSS. Release
+1.2 changes no port, pin, budget, constraint or view format.
 
 Power sequence
 --------------
@@ -665,24 +689,24 @@ Sign-off status
      - commit
      - verdict
    * - ``nlm_tile``
-     - signoff-clean-5
-     - 17e945f (release 1.1)
+     - signoff-clean-6
+     - c9f542b (release 1.2)
      - signed off with the release bars, 29 checks passed
    * - ``nlm_top``
-     - signoff-clean-5
-     - 17e945f (release 1.1)
+     - signoff-clean-6
+     - c9f542b (release 1.2)
      - signed off with the release bars, 30 checks passed
 
-Both levels passed in one ``make signoff`` on a clean checkout of 17e945f,
-and ``make handoff HANDOFF_RUN=signoff-clean-5`` took every view of the
+Both levels passed in one ``make signoff`` on a clean checkout of c9f542b,
+and ``make handoff HANDOFF_RUN=signoff-clean-6`` took every view of the
 table above from that run's layouts and read each one back; its MANIFEST
-names the run and the commit. The top passed with slack in every mode at SS,
-TT and FF (setup +32.5 ps at SS, hold +10.8 ps at FF), a static drop over
-the steady window of 1.42% on VDD, 1.35% on VDD_NLM and 1.57% on VSS against
-its 2.0% bar, and no judged marker in the 504 of 2,520 windows that its drc
-drew. The tile passed with setup +70.0 ps at SS, hold +9.8 ps at FF and a
-drop of 0.31%, and its drc drew 55 of its 272 windows; the windows over the
-tile's SRAMs were never drawn. Release 1.0 (27cafac, run signoff-clean-3)
-stays signed off, and its views can still be built from that commit.
-The release run record gives what was and was not
-run.
+names the run and the commit. The views have the same names, ports, pins
+and formats as release 1.1's. The top passed with slack in every mode at
+SS, TT and FF (setup +59.6 ps at SS, hold +5.7 ps at FF) and a static drop
+over the steady window of 0.99% on VDD, 1.35% on VDD_NLM and 1.57% on VSS
+against its 2.0% bar. The tile is release 1.1's and passed again with setup
++70.0 ps at SS, hold +9.8 ps at FF and a drop of 0.31%; the windows of its
+drc over the tile's SRAMs were never drawn. Releases 1.1 (17e945f, run
+signoff-clean-5) and 1.0 (27cafac, run signoff-clean-3) stay signed off, and
+their views can still be built from those commits. The release run record
+gives what was and was not run.
