@@ -315,33 +315,33 @@ def main():
                 if name in changed and frozen_registers[name][1].get(pin) == patched_registers[name][1].get(pin):
                     continue
                 roots[(name, pin)] = nets[0]
-    # Signals that the routed top already has are taken from it: a frozen net
-    # with the same values on every pattern, whose driver survived the layout
-    routed_cells = set()
-    with open(args.routed) as stream:
-        for line in stream:
-            match = re.match(r"\s*[A-Za-z_][A-Za-z0-9_]*\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(", line)
-            if match:
-                routed_cells.add(bits(match.group(1)))
-    print(f"cone: {len(routed_cells)} cells in the routed top", flush=True)
-    frozen_by_value = {}
-    for net in sorted(frozen_values):
+    # Signals that the routed top already has are taken from it: a net of the
+    # routed netlist with the same values on every pattern. The routed
+    # netlist is simulated itself, since repair moved inversions between its
+    # cells, so a synthesized cell's name no longer tells its function.
+    print(f"cone: reading {args.routed}", flush=True)
+    routed = Netlist(args.routed)
+    routed.cells = {name: cell for name, cell in routed.cells.items() if cell[1]}
+    for master, _pins in routed.cells.values():
+        if master not in directions:
+            raise SystemExit(f"cone: no LEF pins for {master}")
+    routed_drivers = build(routed, directions)
+    _routed_registers, routed_values = simulate(routed, routed_drivers, directions, functions, args.patterns)
+    routed_by_value = {}
+    for net in sorted(routed_values, key=lambda net: (net not in routed.ports, net)):
         if net.startswith("const"):
             continue
-        if net in frozen_drivers:
-            name, pin = frozen_drivers[net]
-            if name not in routed_cells or "[" in pin:
-                continue
-            reference = ["pin", name, pin]
-        elif frozen.ports.get(net) == "input":
+        if routed.ports.get(net) == "input":
             reference = ["port", net]
+        elif net in routed_drivers and "[" not in routed_drivers[net][1]:
+            reference = ["pin", *routed_drivers[net]]
         else:
             continue
-        frozen_by_value.setdefault(frozen_values[net], reference)
+        routed_by_value.setdefault(routed_values[net], reference)
     reusable = {}
     for net, net_value in patched_values.items():
-        if net_value in frozen_by_value and net not in roots.values():
-            reusable[net] = frozen_by_value[net_value]
+        if net_value in routed_by_value and net not in roots.values():
+            reusable[net] = routed_by_value[net_value]
     cells, boundary = cone(patched, patched_drivers, directions, functions, roots.values(), reusable)
     internal = set()
     for name in cells:
@@ -399,6 +399,8 @@ def main():
         for name in added:
             stream.write(f"added {name}\n")
         stream.write(f"cone_cells {len(cells)}\n")
+        for index, name in enumerate(cells):
+            stream.write(f"cell eco1_cell_{index} {name} {patched.cells[name][0]}\n")
         for net in sorted(boundary):
             stream.write(f"boundary {' '.join(boundary_ref(net))}\n")
     print(f"cone: wrote {args.tcl} and {args.report}", flush=True)
