@@ -1,6 +1,9 @@
 # nlm_top layout picture
 
 set stage_dir $::env(BUILD_DIR)/nlm_top/$::env(STAGE)
+if {[info exists ::env(PICTURE_DIR)]} {
+    set stage_dir $::env(PICTURE_DIR)
+}
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS_LIST) $::env(MACRO_LEFS_LIST)] {
     read_lef $lef

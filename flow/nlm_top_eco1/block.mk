@@ -82,3 +82,13 @@ $(NLM_TOP_ECO1_OUT)/final/nlm_top.gds: $(NLM_TOP_ECO1_OUT)/functional_eco/nlm_to
 	@tail -3 $(@D)/gds.log
 include $(wildcard eco/bench.mk)
 include flow/nlm_top_eco1/own.mk
+
+# Picture of the ECO'd top
+.PHONY: nlm_top_eco1-picture
+nlm_top_eco1-picture: $(NLM_TOP_ECO1_OUT)/functional_eco/nlm_top.png
+
+$(NLM_TOP_ECO1_OUT)/functional_eco/nlm_top.png: $(NLM_TOP_ECO1_OUT)/functional_eco/nlm_top.odb flow/nlm_top/picture.tcl
+	BLOCK=nlm_top STAGE=functional_eco PICTURE_DIR=$(@D) \
+	$(NLM_TOP_VIEWS) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/nlm_top/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
+	magick $(@D)/nlm_top_full.png -resize 1200x $@
