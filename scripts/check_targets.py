@@ -120,17 +120,24 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR",
                         os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")))
     parser.add_argument("--top-def")
+    parser.add_argument("--top-stage", help="folder of the top's final netlist and DEF")
+    parser.add_argument("--top-chains", help="chain record of the top")
+    parser.add_argument("--flat", help="folder of the flat timing runs")
+    parser.add_argument("--top-signoff", default="nlm_top", help="sign-off configuration of the top")
     args = parser.parse_args()
     build = Path(args.build)
     lef_dir = Path(args.platform) / "lef"
     tile_settings = Path("flow/nlm_tile/settings.tcl")
     tile_place_def = build / "nlm_tile/place/nlm_tile.def"
     tile_lef = build / "nlm_tile/abstract/nlm_tile.lef"
-    top_def = Path(args.top_def) if args.top_def else build / "nlm_top/eco/nlm_top.def"
-    netlists = {"nlm_tile": build / "nlm_tile/eco/nlm_tile.v", "nlm_top": build / "nlm_top/eco/nlm_top.v"}
+    top_stage = Path(args.top_stage) if args.top_stage else build / "nlm_top/eco"
+    top_def = Path(args.top_def) if args.top_def else top_stage / "nlm_top.def"
+    top_chains = Path(args.top_chains) if args.top_chains else build / "nlm_top/place/scan_chains.tsv"
+    netlists = {"nlm_tile": build / "nlm_tile/eco/nlm_tile.v", "nlm_top": top_stage / "nlm_top.v"}
     chains = {"nlm_tile": (build / "nlm_tile/place/scan_chains.tsv", "chain"),
-              "nlm_top": (build / "nlm_top/place/scan_chains.tsv", "chain")}
-    flat = build / "own/flat"
+              "nlm_top": (top_chains, "chain")}
+    flat = Path(args.flat) if args.flat else build / "own/flat"
+    configurations = {"nlm_tile": "nlm_tile", "nlm_top": args.top_signoff}
     print(f"check_targets: build {build}, top layout {top_def}", flush=True)
 
     # Check the tile's utilization, setting and placed figure
@@ -261,13 +268,13 @@ def main():
 
     # Read the static drop of each level from its sign-off report, against
     # the bar of its limits file
-    for level in ("nlm_tile", "nlm_top"):
-        limits = Path("signoff") / f"{level}.limits.toml"
+    for level, configuration in configurations.items():
+        limits = Path("signoff") / f"{configuration}.limits.toml"
         limit = tomllib.loads(limits.read_text()).get("limits", {}).get("ir_drop_pct")
         if limit is None:
             not_measured(f"{level} static IR drop", f"no ir_drop_pct in {limits}")
             continue
-        path = build / "signoff" / level / "report.json"
+        path = build / "signoff" / configuration / "report.json"
         if not path.exists():
             not_measured(f"{level} static IR drop", f"no {path}")
             continue

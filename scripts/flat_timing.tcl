@@ -25,6 +25,11 @@ switch $corner {
     fast {set cell_libs $::env(FAST_LIBS_LIST)}
     default {refuse "unknown corner $corner"}
 }
+set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0}]
+if {![string is double -strict $setup_margin] || ![string is double -strict $hold_margin]} {
+    refuse "margins '$setup_margin' and '$hold_margin' are not numbers of ps"
+}
 set sdc constraints/nlm_top/$mode.sdc
 foreach input [concat $top_netlist $top_spef $tile_netlist $tile_spef $sdc $cell_libs $::env(MACRO_LIBS_LIST)] {
     if {![file readable $input]} {
@@ -118,7 +123,14 @@ if {$setup_wns eq "" || $hold_wns eq ""} {
 }
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
-set ok [expr {$setup_wns >= 0 && $hold_wns >= 0}]
+
+# Judge against the margins, setup at the slow corner and hold at the fast one
+set setup_bar [expr {$corner eq "slow" ? $setup_margin : 0}]
+set hold_bar [expr {$corner eq "fast" ? $hold_margin : 0}]
+if {$setup_bar != 0 || $hold_bar != 0} {
+    puts [format "%s: setup judged against %+.1f ps, hold against %+.1f ps" $label $setup_bar $hold_bar]
+}
+set ok [expr {$setup_wns >= $setup_bar && $hold_wns >= $hold_bar}]
 set verdict [expr {$ok ? "pass" : "FAIL"}]
 set line [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %s" \
     $label $setup_wns $setup_tns $hold_wns $hold_tns $verdict]

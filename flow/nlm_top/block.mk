@@ -150,12 +150,15 @@ nlm_top-check-floorplan-case:
 	fi
 
 # Scan shift of the routed top, with the final tile netlist in all eight tiles
+NLM_TOP_FINAL       := $(NLM_TOP_OUT)/eco
 NLM_TOP_SCAN_TILE   := $(BUILD_DIR)/nlm_tile/eco/nlm_tile.v
-NLM_TOP_SCAN_CHAINS := --chains $(NLM_TOP_OUT)/place/scan_chains.tsv --chains $(BUILD_DIR)/nlm_tile/place/scan_chains.tsv
-NLM_TOP_SCAN_OUT    := $(NLM_TOP_OUT)/scan_shift/eco
-nlm_top-scan-shift: $(NLM_TOP_OUT)/eco/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
+NLM_TOP_SCAN_RECORD := $(NLM_TOP_OUT)/place/scan_chains.tsv
+NLM_TOP_SCAN_CHAINS := --chains $(NLM_TOP_SCAN_RECORD) --chains $(BUILD_DIR)/nlm_tile/place/scan_chains.tsv
+NLM_TOP_SCAN_DIR    := $(NLM_TOP_OUT)/scan_shift
+NLM_TOP_SCAN_OUT    := $(NLM_TOP_SCAN_DIR)/$(notdir $(NLM_TOP_FINAL))
+nlm_top-scan-shift: $(NLM_TOP_FINAL)/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
 	@mkdir -p $(NLM_TOP_SCAN_OUT)
-	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_OUT)/eco/nlm_top.v --netlist $(NLM_TOP_SCAN_TILE) \
+	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_FINAL)/nlm_top.v --netlist $(NLM_TOP_SCAN_TILE) \
 		$(NLM_TOP_SCAN_CHAINS) --drop-pinless --bench scripts/top_scan_shift_tb.sv --out $(NLM_TOP_SCAN_OUT)
 	$(call run_sim,$(NLM_TOP_SCAN_OUT)/files.f,top_scan_shift_tb,$(NLM_TOP_SCAN_OUT)/sim.log)
 
@@ -164,15 +167,15 @@ nlm_top-scan-shift: $(NLM_TOP_OUT)/eco/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm
 # $(1): fault, $(2): pattern of the bench's FAIL line, with no comma
 NLM_TOP_SCAN_CASE := tests/cases/top_scan_chain_broken
 define nlm_top_scan_case
-	@mkdir -p $(NLM_TOP_OUT)/scan_shift/$(1)
-	python3 $(NLM_TOP_SCAN_CASE)/break_netlist.py --fault $(1) --netlist $(NLM_TOP_OUT)/eco/nlm_top.v \
-		--chains $(NLM_TOP_OUT)/place/scan_chains.tsv --out $(NLM_TOP_OUT)/scan_shift/$(1)/input/nlm_top.v
-	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_OUT)/scan_shift/$(1)/input/nlm_top.v \
+	@mkdir -p $(NLM_TOP_SCAN_DIR)/$(1)
+	python3 $(NLM_TOP_SCAN_CASE)/break_netlist.py --fault $(1) --netlist $(NLM_TOP_FINAL)/nlm_top.v \
+		--chains $(NLM_TOP_SCAN_RECORD) --out $(NLM_TOP_SCAN_DIR)/$(1)/input/nlm_top.v
+	python3 scripts/scan_shift_prepare.py --netlist $(NLM_TOP_SCAN_DIR)/$(1)/input/nlm_top.v \
 		--netlist $(NLM_TOP_SCAN_TILE) $(NLM_TOP_SCAN_CHAINS) --drop-pinless --bench scripts/top_scan_shift_tb.sv \
-		--out $(NLM_TOP_OUT)/scan_shift/$(1)
-	@if $(call run_sim,$(NLM_TOP_OUT)/scan_shift/$(1)/files.f,top_scan_shift_tb,$(NLM_TOP_OUT)/scan_shift/$(1)/sim.log); then \
+		--out $(NLM_TOP_SCAN_DIR)/$(1)
+	@if $(call run_sim,$(NLM_TOP_SCAN_DIR)/$(1)/files.f,top_scan_shift_tb,$(NLM_TOP_SCAN_DIR)/$(1)/sim.log); then \
 		echo "top scan shift passed the $(1) fault"; exit 1; \
-	elif ! grep -Eq '$(2)' $(NLM_TOP_OUT)/scan_shift/$(1)/sim.log; then \
+	elif ! grep -Eq '$(2)' $(NLM_TOP_SCAN_DIR)/$(1)/sim.log; then \
 		echo "top scan shift failed the $(1) fault for another reason"; exit 1; \
 	else \
 		echo "top scan shift: $(1) fault refused"; \
@@ -180,15 +183,18 @@ define nlm_top_scan_case
 endef
 
 # A flop of chain scan_in[9] bypassed, and pwr_req left to its register alone
-nlm_top-scan-shift-case: $(NLM_TOP_OUT)/eco/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
+nlm_top-scan-shift-case: $(NLM_TOP_FINAL)/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/nlm_tile.odb
 	$(call nlm_top_scan_case,chain,FAIL. [1-9][0-9]* of [0-9]* scan bits wrong on 1 outputs)
 	$(call nlm_top_scan_case,pwr_req,FAIL. 0 of [0-9]* scan bits wrong on 0 outputs. [1-9][0-9]* of [0-9]* pwr_req)
 
 # BIST of all 48 SRAMs through the bench, on the routed top with the routed
-# tile in all eight tiles and the project's SRAM models
+# tile in all eight tiles and the project's SRAM models. The bench and the
+# models come from NLM_TOP_BIST_SRC, a folder laid out as the checkout.
 NLM_TOP_BIST_OUT    := $(NLM_TOP_OUT)/bist_netlist
-NLM_TOP_BIST_BENCH  := model/nlm_model_pkg.sv tb/models/nlm_sram_fault_pkg.sv tb/nlm_tb_pkg.sv tb/nlm_tb.sv scripts/bist_netlist_watch.sv
-NLM_TOP_BIST_MODELS := $(wildcard tb/models/*.sv)
+NLM_TOP_BIST_SRC    := .
+NLM_TOP_BIST_BENCH  := $(addprefix $(NLM_TOP_BIST_SRC)/,model/nlm_model_pkg.sv tb/models/nlm_sram_fault_pkg.sv \
+                       tb/nlm_tb_pkg.sv tb/nlm_tb.sv) scripts/bist_netlist_watch.sv
+NLM_TOP_BIST_MODELS := $(wildcard $(NLM_TOP_BIST_SRC)/tb/models/*.sv)
 NLM_TOP_BIST_ARGS    = $(addprefix --bench ,$(NLM_TOP_BIST_BENCH)) $(addprefix --model ,$(NLM_TOP_BIST_MODELS)) \
 	--plusarg +test=bist --plusarg +period_ns=1.0
 
@@ -197,7 +203,7 @@ NLM_TOP_BIST_ARGS    = $(addprefix --bench ,$(NLM_TOP_BIST_BENCH)) $(addprefix -
 # $(1): tile netlist, $(2): run folder
 define nlm_top_bist_run
 	@mkdir -p $(2)
-	python3 scripts/bist_netlist_prepare.py --netlist $(NLM_TOP_OUT)/eco/nlm_top.v --netlist $(1) \
+	python3 scripts/bist_netlist_prepare.py --netlist $(NLM_TOP_FINAL)/nlm_top.v --netlist $(1) \
 		$(NLM_TOP_BIST_ARGS) --out $(2)
 	@echo "bist netlist: running +test=bist in $(2)"
 	@start=$$(date +%s); \
@@ -214,7 +220,7 @@ endef
 
 .PHONY: nlm_top-bist-netlist nlm_top-bist-netlist-case
 
-nlm_top-bist-netlist: $(NLM_TOP_OUT)/eco/nlm_top.v $(NLM_TOP_SCAN_TILE)
+nlm_top-bist-netlist: $(NLM_TOP_FINAL)/nlm_top.v $(NLM_TOP_SCAN_TILE)
 	$(call nlm_top_bist_run,$(NLM_TOP_SCAN_TILE),$(NLM_TOP_BIST_OUT))
 	@grep -qx 'bist netlist: PASS' $(NLM_TOP_BIST_OUT)/result
 
@@ -238,6 +244,6 @@ endef
 
 # A write bit of a histogram SRAM tied low in every tile, and a read bit of a
 # signature SRAM, cut from the SRAM and tied low
-nlm_top-bist-netlist-case: $(NLM_TOP_OUT)/eco/nlm_top.v $(NLM_TOP_SCAN_TILE)
+nlm_top-bist-netlist-case: $(NLM_TOP_FINAL)/nlm_top.v $(NLM_TOP_SCAN_TILE)
 	$(call nlm_top_bist_case,write,--instance g_hist[2].u_bank.u_mem --pin wd_in --bit 37,BIST_FAIL0 reads 04104104)
 	$(call nlm_top_bist_case,read,--instance g_sig[1].u_bank.u_mem --pin rd_out --bit 5,BIST_FAIL0 reads 20820820)

@@ -22,6 +22,7 @@ def read_settings(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, help="repository root")
+    parser.add_argument("--sources", help="folder that holds rtl/, model/ and tb/models/, the root if not given")
     parser.add_argument("--out", required=True, help="run folder")
     parser.add_argument("--bench", help="bench module")
     parser.add_argument("--case", help="bad case folder")
@@ -30,6 +31,9 @@ def main():
     args = parser.parse_args()
 
     root = pathlib.Path(args.root).resolve()
+    sources_root = pathlib.Path(args.sources).resolve() if args.sources else root
+    if not (sources_root / "rtl").is_dir():
+        sys.exit("fourstate: no rtl folder in {}".format(sources_root))
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     bench = args.bench
@@ -43,7 +47,7 @@ def main():
         bench = settings.get("bench", bench)
         defines = settings.get("define", "").split()
         if "patch" in settings:
-            original = root / settings["patch"]
+            original = sources_root / settings["patch"]
             copy = out / "rtl" / original.name
             copy.parent.mkdir(parents=True, exist_ok=True)
             text = original.read_text()
@@ -60,10 +64,10 @@ def main():
     if not bench:
         sys.exit("fourstate: no bench given")
 
-    sources = [root / "model" / "nlm_model_pkg.sv"]
+    sources = [sources_root / "model" / "nlm_model_pkg.sv"]
     sources += [pathlib.Path(kit) for kit in args.kit]
     for folder in ("tb/models", "rtl/lib", "rtl/tile", "rtl/top"):
-        sources += sorted((root / folder).glob("*.sv"))
+        sources += sorted((sources_root / folder).glob("*.sv"))
     sources.append(root / "tests" / "fourstate" / (bench + ".sv"))
 
     lines = ["+incdir+" + str(pathlib.Path(args.include).resolve())]
