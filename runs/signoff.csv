@@ -28,3 +28,18 @@ nlm_top,setup_slack_ns,0.05965
 nlm_top,synth_cells,14390
 nlm_top,timed_endpoints,38285
 nlm_top,wire_length_um,570337
+nlm_top_eco1,bench_burst_cycles_per_histogram,4
+nlm_top_eco1,bench_tile_cycles_per_histogram,32
+nlm_top_eco1,cell_area_um2,2938.32
+nlm_top_eco1,core_area_um2,243447
+nlm_top_eco1,die_area_um2,243822
+nlm_top_eco1,excepted_endpoints,2388
+nlm_top_eco1,exceptions,15
+nlm_top_eco1,hold_slack_ns,0.006172
+nlm_top_eco1,max_delays_ns,12.25
+nlm_top_eco1,period_ns,1
+nlm_top_eco1,power_mw,247.055
+nlm_top_eco1,setup_slack_ns,0.062728
+nlm_top_eco1,synth_cells,14344
+nlm_top_eco1,timed_endpoints,38293
+nlm_top_eco1,wire_length_um,572244
