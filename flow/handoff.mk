@@ -1,6 +1,19 @@
 # Hand-off views of the tile and the top
 
-HANDOFF_OUT    := $(BUILD_DIR)/handoff
+# Top level
+# nlm_top is release 1.2's routed top and nlm_top_eco1 release 1.3's
+# functional ECO of it. The views have the same names for either level, so
+# each level gets a folder of its own.
+HANDOFF_TOP_LEVEL ?= nlm_top
+HANDOFF_TOP_STAGE_nlm_top      := eco
+HANDOFF_TOP_STAGE_nlm_top_eco1 := functional_eco
+HANDOFF_OUT_nlm_top      := handoff
+HANDOFF_OUT_nlm_top_eco1 := handoff_nlm_top_eco1
+ifndef HANDOFF_TOP_STAGE_$(HANDOFF_TOP_LEVEL)
+$(error handoff: HANDOFF_TOP_LEVEL is nlm_top or nlm_top_eco1, not $(HANDOFF_TOP_LEVEL))
+endif
+
+HANDOFF_OUT    := $(BUILD_DIR)/$(HANDOFF_OUT_$(HANDOFF_TOP_LEVEL))
 HANDOFF_TILE   := $(HANDOFF_OUT)/nlm_tile
 HANDOFF_TOP    := $(HANDOFF_OUT)/nlm_top
 HANDOFF_CHECKS := $(HANDOFF_OUT)/checks
@@ -17,9 +30,16 @@ handoff_extraction = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF
 # comes from is newer than it.
 HANDOFF_FROM    := $(abspath $(BUILD_DIR))
 HANDOFF_TILE_DB := $(HANDOFF_FROM)/nlm_tile/eco/nlm_tile.odb
-HANDOFF_TOP_DB  := $(HANDOFF_FROM)/nlm_top/eco/nlm_top.odb
 HANDOFF_TILE_ABSTRACT := $(HANDOFF_FROM)/nlm_tile/abstract
 HANDOFF_SIGNOFF := $(HANDOFF_FROM)/signoff
+
+# The top's last stage, GDS, sign-off report and configuration
+HANDOFF_TOP_STAGE   := $(HANDOFF_FROM)/$(HANDOFF_TOP_LEVEL)/$(HANDOFF_TOP_STAGE_$(HANDOFF_TOP_LEVEL))
+HANDOFF_TOP_DB      := $(HANDOFF_TOP_STAGE)/nlm_top.odb
+HANDOFF_TOP_DEF     := $(HANDOFF_TOP_STAGE)/nlm_top.def
+HANDOFF_TOP_GDS     := $(HANDOFF_FROM)/$(HANDOFF_TOP_LEVEL)/final/nlm_top.gds
+HANDOFF_TOP_SIGNOFF := $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_LEVEL)
+HANDOFF_TOP_CONFIG  := signoff/$(HANDOFF_TOP_LEVEL).toml
 
 # Views of each level
 HANDOFF_TILE_SDCS := func capture shift views
@@ -39,13 +59,21 @@ HANDOFF_REPORTS := $(addprefix $(HANDOFF_CHECKS)/, \
 	$(foreach l,nlm_tile nlm_top,$(foreach e,$(HANDOFF_EXTRACTIONS),spef_$(l)_$(e).rpt) sdc_$(l).rpt lvs_netlist_$(l).rpt \
 	sim_$(l).log gds_$(l).rpt))
 
-.PHONY: handoff handoff-views handoff-checks handoff-case handoff-state
+.PHONY: handoff handoff-views handoff-checks handoff-case handoff-state handoff-top-sources \
+	nlm_top_eco1-handoff nlm_top_eco1-handoff-case
 
 # Name of the layout run, for the manifest
 HANDOFF_RUN ?=
 
 handoff: $(HANDOFF_OUT)/MANIFEST
-	@echo "handoff: views in $(HANDOFF_TILE) and $(HANDOFF_TOP), manifest $<"
+	@echo "handoff: views in $(HANDOFF_TILE) and $(HANDOFF_TOP) ($(HANDOFF_TOP_LEVEL)), manifest $<"
+
+# Release 1.3's views, the same as make handoff HANDOFF_TOP_LEVEL=nlm_top_eco1
+nlm_top_eco1-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP_LEVEL=nlm_top_eco1
+
+nlm_top_eco1-handoff-case:
+	$(MAKE) --no-print-directory handoff-case HANDOFF_TOP_LEVEL=nlm_top_eco1
 
 handoff-views: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
 
@@ -54,7 +82,35 @@ handoff-checks: $(HANDOFF_REPORTS)
 # Manifest, written anew on every call, since it records the commit and the
 # state of the tree
 $(HANDOFF_OUT)/MANIFEST: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_REPORTS) flow/handoff/manifest.py handoff-state
-	python3 flow/handoff/manifest.py --build $(BUILD_DIR) --run "$(HANDOFF_RUN)" --out $@
+	python3 flow/handoff/manifest.py --build $(BUILD_DIR) --run "$(HANDOFF_RUN)" --handoff $(HANDOFF_OUT) \
+		--top-level $(HANDOFF_TOP_LEVEL) --top-db $(HANDOFF_TOP_DB) --top-def $(HANDOFF_TOP_DEF) \
+		--top-gds $(HANDOFF_TOP_GDS) --top-signoff $(HANDOFF_TOP_SIGNOFF) --top-config $(HANDOFF_TOP_CONFIG) --out $@
+
+# Top sources
+# Stop while the stage or sign-off is still writing. The stage writes its
+# summary last, and sign-off empties its folder when it starts and writes the
+# verdict last. A folder holds the views of one top level only, because make
+# would keep newer ECO views when asked for release 1.2's older sources. Its
+# top_level file names the ECO, and a folder without one holds nlm_top.
+handoff-top-sources:
+	@for file in $(addprefix $(HANDOFF_TOP_STAGE)/,nlm_top.odb nlm_top.def nlm_top.v nlm_top.spef); do \
+		test -s $$file || { echo "handoff: $$file missing, build $(HANDOFF_TOP_LEVEL) first"; exit 1; }; \
+		if [ $$file -nt $(HANDOFF_TOP_STAGE)/summary.txt ]; then \
+			echo "handoff: $$file is newer than the stage summary, wait for the stage to finish"; exit 1; \
+		fi; \
+	done
+	@python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1])).get("verdict"); sys.exit(0 if verdict else 1)' \
+		$(HANDOFF_TOP_SIGNOFF)/report.json 2> /dev/null || \
+		{ echo "handoff: $(HANDOFF_TOP_SIGNOFF)/report.json has no verdict, wait for sign-off of $(HANDOFF_TOP_LEVEL)"; exit 1; }
+	@mkdir -p $(HANDOFF_OUT)
+	@held=$$(cat $(HANDOFF_OUT)/top_level 2> /dev/null || echo nlm_top); \
+	if [ -d $(HANDOFF_TOP) ] && [ $$held != $(HANDOFF_TOP_LEVEL) ]; then \
+		echo "handoff: $(HANDOFF_TOP) holds views of $$held, give another HANDOFF_OUT for $(HANDOFF_TOP_LEVEL)"; exit 1; \
+	fi
+	@$(if $(filter nlm_top,$(HANDOFF_TOP_LEVEL)),rm -f $(HANDOFF_OUT)/top_level,echo $(HANDOFF_TOP_LEVEL) > $(HANDOFF_OUT)/top_level)
+	@echo "handoff: top views from $(HANDOFF_TOP_STAGE), sign-off report $(HANDOFF_TOP_SIGNOFF)/report.json"
+
+$(HANDOFF_TOP_FILES): | handoff-top-sources
 
 # Copies
 # A file that the flow makes from a database must not be older than it.
@@ -69,7 +125,7 @@ endef
 
 # GDS as sign-off read it, the top's with the tile's merged in
 $(eval $(call handoff_copy,$(HANDOFF_TILE)/nlm_tile.gds,$(HANDOFF_FROM)/nlm_tile/gds/nlm_tile.gds,$(HANDOFF_TILE_DB)))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/nlm_top.gds,$(HANDOFF_FROM)/nlm_top/final/nlm_top.gds,$(HANDOFF_TOP_DB) \
+$(eval $(call handoff_copy,$(HANDOFF_TOP)/nlm_top.gds,$(HANDOFF_TOP_GDS),$(HANDOFF_TOP_DB) \
 	$(HANDOFF_FROM)/nlm_tile/gds/nlm_tile.gds))
 
 # The tile's abstract and timing views, made by nlm_tile-abstract
@@ -77,7 +133,8 @@ $(eval $(call handoff_copy,$(HANDOFF_TILE)/nlm_tile.lef,$(HANDOFF_TILE_ABSTRACT)
 $(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_TILE)/nlm_tile_$(c).lib,$(HANDOFF_TILE_ABSTRACT)/nlm_tile_$(c).lib,$(HANDOFF_TILE_DB))))
 
 # Sign-off's parasitics, extracted from the DEF that it read
-$(foreach l,nlm_tile nlm_top,$(foreach e,$(HANDOFF_EXTRACTIONS),$(eval $(call handoff_copy,$(HANDOFF_OUT)/$(l)/$(l)_$(e).spef,$(HANDOFF_SIGNOFF)/$(l)/parasitics/$(e).spef,$(HANDOFF_FROM)/$(l)/eco/$(l).def))))
+$(foreach e,$(HANDOFF_EXTRACTIONS),$(eval $(call handoff_copy,$(HANDOFF_TILE)/nlm_tile_$(e).spef,$(HANDOFF_SIGNOFF)/nlm_tile/parasitics/$(e).spef,$(HANDOFF_FROM)/nlm_tile/eco/nlm_tile.def)))
+$(foreach e,$(HANDOFF_EXTRACTIONS),$(eval $(call handoff_copy,$(HANDOFF_TOP)/nlm_top_$(e).spef,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(e).spef,$(HANDOFF_TOP_DEF))))
 
 # Constraints as sign-off read them, with those of the timing views
 $(foreach s,$(HANDOFF_TILE_SDCS),$(eval $(call handoff_copy,$(HANDOFF_TILE)/sdc/$(s).sdc,constraints/nlm_tile/$(s).sdc,)))
@@ -92,23 +149,25 @@ $(eval $(call handoff_copy,$(HANDOFF_TOP)/nlm_top_bumps.csv,$(abspath power/nlm_
 # Netlists of each level: the logical one, and one with every cell and the supplies for LVS
 $(HANDOFF_TILE)/nlm_tile.v $(HANDOFF_TILE)/nlm_tile.pg.v &: $(HANDOFF_TILE_DB) flow/handoff/netlists.tcl
 	@mkdir -p $(HANDOFF_TILE) $(HANDOFF_LOGS)
-	BLOCK=nlm_tile VIEW_OUT=$(HANDOFF_TILE) VIEW_LOGS=$(HANDOFF_LOGS) \
+	BLOCK=nlm_tile VIEW_DB=$(HANDOFF_TILE_DB) VIEW_OUT=$(HANDOFF_TILE) VIEW_LOGS=$(HANDOFF_LOGS) \
 	$(call run_layout,flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/netlists_nlm_tile.log)
 
 $(HANDOFF_TOP)/nlm_top.v $(HANDOFF_TOP)/nlm_top.pg.v &: $(HANDOFF_TOP_DB) flow/handoff/netlists.tcl
 	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_LOGS)
-	BLOCK=nlm_top VIEW_OUT=$(HANDOFF_TOP) VIEW_LOGS=$(HANDOFF_LOGS) MACRO_LIBS_LIST=$(HANDOFF_TILE_ABSTRACT)/nlm_tile_slow.lib \
+	BLOCK=nlm_top VIEW_DB=$(HANDOFF_TOP_DB) VIEW_OUT=$(HANDOFF_TOP) VIEW_LOGS=$(HANDOFF_LOGS) \
+	MACRO_LIBS_LIST=$(HANDOFF_TILE_ABSTRACT)/nlm_tile_slow.lib \
 	$(call run_layout,flow/handoff/netlists.tcl,$(HANDOFF_LOGS)/netlists_nlm_top.log)
 
 # Top timing views, one session for each mode and corner, on sign-off's
 # parasitics, or on the session's own extraction where sign-off left none
 $(HANDOFF_TOP)/nlm_top_%.lib: $(HANDOFF_TOP_DB) $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_TILE_ABSTRACT)/nlm_tile_$(c).lib) \
-		$(wildcard $(HANDOFF_SIGNOFF)/nlm_top/parasitics/*.spef) constraints/nlm_top/views.sdc constraints/nlm_top/nlm_top.sdc \
+		$(wildcard $(HANDOFF_TOP_SIGNOFF)/parasitics/*.spef) constraints/nlm_top/views.sdc constraints/nlm_top/nlm_top.sdc \
 		flow/handoff/top_views.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	BLOCK=nlm_top VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_OUT=$(@D) VIEW_LOGS=$(HANDOFF_LOGS) \
+	BLOCK=nlm_top VIEW_DB=$(HANDOFF_TOP_DB) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	VIEW_OUT=$(@D) VIEW_LOGS=$(HANDOFF_LOGS) \
 	VIEW_TILE_LIB=$(HANDOFF_TILE_ABSTRACT)/nlm_tile_$(word 2,$(subst _, ,$*)).lib SDC_FILE=constraints/nlm_top/views.sdc \
-	VIEW_SPEF=$(HANDOFF_SIGNOFF)/nlm_top/parasitics/$(call handoff_extraction,$(word 2,$(subst _, ,$*))).spef \
+	VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_extraction,$(word 2,$(subst _, ,$*))).spef \
 	$(call run_layout,flow/handoff/top_views.tcl,$(HANDOFF_LOGS)/views_nlm_top_$*.log)
 
 # The top's abstract comes with the functional slow view
@@ -186,11 +245,11 @@ $(HANDOFF_CHECKS)/lvs_netlist_nlm_tile.rpt: $(HANDOFF_TILE)/nlm_tile.pg.v $(HAND
 	CHECK_NETLIST=$< CHECK_DEF=$(HANDOFF_FROM)/nlm_tile/eco/nlm_tile.def CHECK_SUPPLIES="VDD_NLM VSS" CHECK_REPORT=$@ \
 	$(call run_timing,flow/handoff/check_lvs_netlist.tcl,$(HANDOFF_LOGS)/check_lvs_netlist_nlm_tile.log,handoff)
 
-$(HANDOFF_CHECKS)/lvs_netlist_nlm_top.rpt: $(HANDOFF_TOP)/nlm_top.pg.v $(HANDOFF_FROM)/nlm_top/eco/nlm_top.def \
+$(HANDOFF_CHECKS)/lvs_netlist_nlm_top.rpt: $(HANDOFF_TOP)/nlm_top.pg.v $(HANDOFF_TOP_DEF) \
 		$(HANDOFF_TILE)/nlm_tile.lef $(HANDOFF_TILE)/nlm_tile_slow.lib flow/handoff/check_lvs_netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@CHECK_CELL=nlm_top CHECK_LEFS="$(HANDOFF_TOP_LEFS)" CHECK_LIBS="$(HANDOFF_TOP_TIMING_LIBS)" \
-	CHECK_NETLIST=$< CHECK_DEF=$(HANDOFF_FROM)/nlm_top/eco/nlm_top.def CHECK_SUPPLIES="VDD VDD_NLM VSS" CHECK_REPORT=$@ \
+	CHECK_NETLIST=$< CHECK_DEF=$(HANDOFF_TOP_DEF) CHECK_SUPPLIES="VDD VDD_NLM VSS" CHECK_REPORT=$@ \
 	$(call run_timing,flow/handoff/check_lvs_netlist.tcl,$(HANDOFF_LOGS)/check_lvs_netlist_nlm_top.log,handoff)
 
 # Logical netlists compiled with the cell models, the tile netlist and the SRAM models

@@ -9,6 +9,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 LEVELS = ("nlm_tile", "nlm_top")
 BUILD = "build"
@@ -27,35 +28,44 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
-def origin(level, name):
+def label(path):
+    """A path as the sign-off reports name it, from the project's root."""
+    inside = os.path.relpath(os.path.abspath(path), os.path.abspath(BUILD))
+    return path if inside.startswith("..") else os.path.join("build", inside)
+
+
+def in_build(name):
+    return os.path.join(BUILD, os.path.relpath(name, "build"))
+
+
+def origin(source, name):
     """Where a view comes from and how it was made."""
-    eco = f"build/{level}/eco/{level}.odb"
+    level = source["level"]
+    db = label(source["db"])
     if name.endswith(".gds"):
-        source = "build/nlm_tile/gds/nlm_tile.gds" if level == "nlm_tile" else "build/nlm_top/final/nlm_top.gds"
         merged = ", with the tile's GDS merged in" if level == "nlm_top" else ""
-        return f"copy of {source}, the GDS that sign-off read{merged}"
+        return f"copy of {label(source['gds'])}, the GDS that sign-off read{merged}"
     if name == f"{level}.lef":
         if level == "nlm_tile":
-            return f"copy of build/nlm_tile/abstract/nlm_tile.lef (make nlm_tile-abstract, write_abstract_lef -bloat_occupied_layers on {eco})"
-        return f"write_abstract_lef -bloat_occupied_layers on {eco}"
+            return f"copy of build/nlm_tile/abstract/nlm_tile.lef (make nlm_tile-abstract, write_abstract_lef -bloat_occupied_layers on {db})"
+        return f"write_abstract_lef -bloat_occupied_layers on {db}"
     match = re.fullmatch(rf"{level}_(?:(\w+)_)?(slow|typical|fast)\.lib", name)
     if match:
         mode, corner = match.group(1) or "func", match.group(2)
         if level == "nlm_tile":
-            return (f"copy of build/nlm_tile/abstract/{name}: write_timing_model on {eco}, {corner} ({CORNERS[corner]}) "
+            return (f"copy of build/nlm_tile/abstract/{name}: write_timing_model on {db}, {corner} ({CORNERS[corner]}) "
                     f"libraries, mode func (views.sdc), parasitics build/nlm_tile/eco/nlm_tile.spef")
-        spef = f"build/signoff/nlm_top/parasitics/{CORNERS[corner]}.spef"
-        if not os.path.exists(os.path.join(BUILD, os.path.relpath(spef, "build"))):
-            spef = f"extracted in the view's session, since sign-off left no {spef}"
-        return (f"write_timing_model on {eco}, {corner} ({CORNERS[corner]}) libraries and tile view nlm_tile_{corner}.lib, "
+        spef = os.path.join(source["signoff"], "parasitics", f"{CORNERS[corner]}.spef")
+        spef = label(spef) if os.path.exists(spef) else f"extracted in the view's session, since sign-off left no {label(spef)}"
+        return (f"write_timing_model on {db}, {corner} ({CORNERS[corner]}) libraries and tile view nlm_tile_{corner}.lib, "
                 f"mode {mode} (views.sdc), parasitics {spef}")
     if name == f"{level}.v":
-        return f"write_verilog -remove_cells (taps and fill) on {eco}: logical netlist"
+        return f"write_verilog -remove_cells (taps and fill) on {db}: logical netlist"
     if name == f"{level}.pg.v":
-        return f"write_verilog -include_pwr_gnd on {eco}: every cell with taps and fill and the supplies, for LVS"
+        return f"write_verilog -include_pwr_gnd on {db}: every cell with taps and fill and the supplies, for LVS"
     match = re.fullmatch(rf"{level}_(SS|TT|FF)\.spef", name)
     if match:
-        return f"copy of build/signoff/{level}/parasitics/{match.group(1)}.spef, sign-off's extraction"
+        return f"copy of {label(source['signoff'])}/parasitics/{match.group(1)}.spef, sign-off's extraction"
     if name.startswith("sdc/"):
         base = os.path.basename(name)
         if base == "views.sdc":
@@ -70,22 +80,51 @@ def origin(level, name):
     return "unknown"
 
 
-def signoff_run(build, level, hashes):
+def signoff_run(source, refusals):
     """Sign-off's report on the layout the views come from."""
-    path = os.path.join(build, "signoff", level, "report.json")
-    if not os.path.exists(path):
-        return [f"no sign-off report at build/signoff/{level}/report.json"]
-    with open(path) as stream:
+    config = source["config"]
+    report_path = os.path.join(source["signoff"], "report.json")
+    report_name = label(report_path)
+
+    # The configuration must sign off the layout that the views come from
+    with open(config, "rb") as stream:
+        files = tomllib.load(stream).get("files", {})
+    lines = [f"sign-off configuration {config}: def {files.get('def')}, gds {files.get('gds')}, synth {files.get('synth')}"]
+    for key in ("def", "gds"):
+        if files.get(key) != label(source[key]):
+            refusals.append(f"{config} signs off {files.get(key)}, but the {source['level']} views come from {label(source[key])}")
+    if not os.path.exists(report_path):
+        refusals.append(f"no sign-off report at {report_name}")
+        return lines + [f"no sign-off report at {report_name}"]
+
+    with open(report_path) as stream:
         report = json.load(stream)
-    failed = sorted(name for name, check in report["checks"].items() if check.get("status") == "fail")
-    lines = [f"sign-off report build/signoff/{level}/report.json: version {report.get('version')}, "
-             f"verdict {report.get('verdict')}" + (f", failing {', '.join(failed)}" if failed else "")]
-    for name, digest in sorted(hashes.items()):
+    verdict = report.get("verdict")
+    failed = sorted(name for name, check in report.get("checks", {}).items() if check.get("status") == "fail")
+    bars = "release bars" if report.get("release") else "without the release bars"
+    lines.append(f"sign-off report {report_name}: version {report.get('version')}, {bars}, verdict {verdict}"
+                 + (f", failing {', '.join(failed)}" if failed else ""))
+    if verdict != "PASS":
+        refusals.append(f"{report_name} has verdict {verdict}, not PASS")
+
+    # Every layout file and tile view must be the one that sign-off read
+    inputs = {files[key]: in_build(files[key]) for key in ("def", "gds", "synth") if key in files}
+    if source["level"] == "nlm_top":
+        for name in ("nlm_tile.lef", "nlm_tile_slow.lib", "nlm_tile_typical.lib", "nlm_tile_fast.lib"):
+            inputs[f"build/nlm_tile/abstract/{name}"] = os.path.join(BUILD, "nlm_tile", "abstract", name)
+    for name, path in sorted(inputs.items()):
         recorded = report.get("inputs", {}).get(name)
-        if recorded is None:
+        if not os.path.exists(path):
+            lines.append(f"  {name}: missing")
+            refusals.append(f"{name} missing")
+        elif recorded is None:
             lines.append(f"  {name}: not among sign-off's inputs")
+            refusals.append(f"{name} is not among the inputs of {report_name}")
+        elif recorded != sha256(path):
+            lines.append(f"  {name}: DIFFERS from the file sign-off read")
+            refusals.append(f"{name} differs from the file that {report_name} records")
         else:
-            lines.append(f"  {name}: {'same as' if recorded == digest else 'DIFFERS from'} the file sign-off read")
+            lines.append(f"  {name}: same as the file sign-off read")
     return lines
 
 
@@ -94,10 +133,29 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", default="")
+    parser.add_argument("--handoff", required=True, help="folder of the views")
+    parser.add_argument("--top-level", required=True, help="nlm_top or nlm_top_eco1")
+    parser.add_argument("--top-db", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-gds", required=True)
+    parser.add_argument("--top-signoff", required=True, help="sign-off folder of the top level")
+    parser.add_argument("--top-config", required=True, help="sign-off configuration of the top level")
     args = parser.parse_args()
     global BUILD
     BUILD = args.build
-    handoff = os.path.join(args.build, "handoff")
+    handoff = args.handoff
+
+    # Layout and sign-off of each level
+    sources = {
+        "nlm_tile": {"level": "nlm_tile", "name": "nlm_tile",
+                     "db": os.path.join(BUILD, "nlm_tile", "eco", "nlm_tile.odb"),
+                     "def": os.path.join(BUILD, "nlm_tile", "eco", "nlm_tile.def"),
+                     "gds": os.path.join(BUILD, "nlm_tile", "gds", "nlm_tile.gds"),
+                     "signoff": os.path.join(BUILD, "signoff", "nlm_tile"),
+                     "config": "signoff/nlm_tile.toml"},
+        "nlm_top": {"level": "nlm_top", "name": args.top_level, "db": args.top_db, "def": args.top_def,
+                    "gds": args.top_gds, "signoff": args.top_signoff, "config": args.top_config},
+    }
 
     # Commit and state of the tree
     commit = git("rev-parse", "HEAD")
@@ -111,20 +169,21 @@ def main():
     lines.append("")
 
     # Layouts and sign-off runs
+    # Refuse the hand-off unless each level's views come from a layout that
+    # passed sign-off exactly as it stands.
     lines.append("Layouts")
+    refusals = []
     for level in LEVELS:
-        eco = os.path.join(args.build, level, "eco", f"{level}.odb")
-        stamp = datetime.datetime.fromtimestamp(os.path.getmtime(eco), datetime.timezone.utc)
-        lines.append(f"{level}: build/{level}/eco/{level}.odb of {stamp:%Y-%m-%d %H:%M} UTC")
-        inputs = {f"build/{level}/eco/{level}.def": os.path.join(args.build, level, "eco", f"{level}.def")}
-        gds = "build/nlm_tile/gds/nlm_tile.gds" if level == "nlm_tile" else "build/nlm_top/final/nlm_top.gds"
-        inputs[gds] = os.path.join(args.build, os.path.relpath(gds, "build"))
-        if level == "nlm_top":
-            for name in ("nlm_tile.lef", "nlm_tile_slow.lib", "nlm_tile_typical.lib", "nlm_tile_fast.lib"):
-                inputs[f"build/nlm_tile/abstract/{name}"] = os.path.join(args.build, "nlm_tile", "abstract", name)
-        hashes = {name: sha256(path) for name, path in inputs.items() if os.path.exists(path)}
-        lines.extend(signoff_run(args.build, level, hashes))
+        source = sources[level]
+        stamp = datetime.datetime.fromtimestamp(os.path.getmtime(source["db"]), datetime.timezone.utc)
+        named = f" ({source['name']})" if source["name"] != level else ""
+        lines.append(f"{level}{named}: {label(source['db'])} of {stamp:%Y-%m-%d %H:%M} UTC")
+        lines.extend(signoff_run(source, refusals))
     lines.append("")
+    if refusals:
+        for refusal in refusals:
+            print(f"manifest: FAIL {refusal}")
+        sys.exit("manifest: no manifest written, since the views are not those of a passing sign-off")
 
     # Files
     lines.append("Files (size in bytes, first 16 digits of SHA-256, origin)")
@@ -139,13 +198,13 @@ def main():
                 name = os.path.relpath(path, folder)
                 size = os.path.getsize(path)
                 total += size
-                lines.append(f"{level}/{name:28s} {size:>11d}  {sha256(path)[:16]}  {origin(level, name)}")
+                lines.append(f"{level}/{name:28s} {size:>11d}  {sha256(path)[:16]}  {origin(sources[level], name)}")
     lines.append(f"total {total} bytes")
     lines.append("")
 
     # Read-back checks, present only where they passed
-    lines.append("Read-back checks (build/handoff/checks, each written only when its check passed)")
     checks = os.path.join(handoff, "checks")
+    lines.append(f"Read-back checks ({label(checks)}, each written only when its check passed)")
     for file in sorted(os.listdir(checks)) if os.path.isdir(checks) else []:
         path = os.path.join(checks, file)
         if not os.path.isfile(path) or not (file.endswith(".rpt") or file.endswith(".log")):
@@ -164,12 +223,12 @@ def main():
     # Notes, with the SRAM power of sign-off's reports
     lines.extend(NOTES.strip("\n").splitlines()[:-1])
     for level in LEVELS:
-        path = os.path.join(args.build, "signoff", level, "report.json")
+        path = os.path.join(sources[level]["signoff"], "report.json")
         figures = json.load(open(path)).get("figures", {}) if os.path.exists(path) else {}
         if "macro_power_mw" in figures and "power_mw" in figures:
-            lines.append(f"  {level}: SRAMs {figures['macro_power_mw']:.1f} mW of {figures['power_mw']:.1f} mW")
+            lines.append(f"  {sources[level]['name']}: SRAMs {figures['macro_power_mw']:.1f} mW of {figures['power_mw']:.1f} mW")
         else:
-            lines.append(f"  {level}: no power figures in sign-off's report")
+            lines.append(f"  {sources[level]['name']}: no power figures in sign-off's report")
     lines.append(NOTES.strip("\n").splitlines()[-1])
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -178,10 +237,10 @@ def main():
 
 NOTES = """
 Notes
-- Netlists are written from the eco databases, not taken from sign-off's
-  layout export: its final.pg.v leaves out taps and fill, which LVS needs.
-  NAME.v is the logical netlist (no taps or fill), NAME.pg.v holds every cell
-  with VDD, VDD_NLM and VSS connected.
+- Netlists are written from the databases under Layouts, not taken from
+  sign-off's layout export: its final.pg.v leaves out taps and fill, which
+  LVS needs. NAME.v is the logical netlist (no taps or fill), NAME.pg.v
+  holds every cell with VDD, VDD_NLM and VSS connected.
 - The SS, TT and FF SPEF files of each level are byte for byte the same:
   sign-off extracts once with the kit's single rules file, so the corners
   differ only in the cell libraries.

@@ -5,7 +5,7 @@ set out $::env(VIEW_OUT)
 foreach lib [concat $::env(SLOW_LIBS_LIST) $::env(MACRO_LIBS_LIST)] {
     read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/$block_name/eco/$block_name.odb
+read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 
 # Masters without signal pins: taps, fill and decaps

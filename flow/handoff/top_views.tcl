@@ -8,7 +8,7 @@ set libraries [dict create slow SLOW_LIBS_LIST typical TYPICAL_LIBS_LIST fast FA
 foreach lib [concat $::env([dict get $libraries $corner]) $::env(VIEW_TILE_LIB)] {
     read_liberty $lib
 }
-read_db $::env(BUILD_DIR)/nlm_top/eco/nlm_top.odb
+read_db $::env(VIEW_DB)
 
 # Constraints of the mode, without drivers
 set ::nlm_mode $mode
