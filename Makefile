@@ -104,8 +104,9 @@ nlm_tile-check-floorplan-case: $(BUILD_DIR)/nlm_tile/place/nlm_tile.odb
 test: unit fourstate fourstate-cases nlm_top-check-floorplan-case
 	@echo "test: unit benches, four-state benches and their bad cases, top floorplan check case passed"
 
-# Every level from a clean checkout to GDS, sign-off of each, and the own
-# scripts on the final layouts. Every part runs, and the summary lands in
+# Every level from a clean checkout to GDS, the ECO of the top included,
+# sign-off of the tile and the ECO'd top, and the own scripts on the final
+# layouts. Every part runs, and the summary lands in
 # build/signoff_all/summary.txt.
 .PHONY: signoff
 signoff:
