@@ -249,3 +249,75 @@ began.
        from the extraction rules, both with hold repair to its margin, and
        power priced in placement and repair, each judged by sign-off's power
        check
+
+Review of the release 1.3 work order
+------------------------------------
+
+The work order for the register port's functional ECO (``STATUS.BAD_ADDR``
+and the ID 0x4E4C4D02, made on release 1.2's routed top) was reviewed once
+against the requirements, the plan, the sign-off command's help, the lock
+and the top's flow, and five faults were shown, each fixed in the order
+before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The order routed first and repaired after. The new scan link wants a
+       delay cell at FF in shift, which would land unrouted on a filled row,
+       and the routing check and LVS would fail; rerouted nets can also
+       break antenna rules again.
+     - high
+     - The ECO stage keeps the routed repair's order: fill off, edits,
+       repair, legalization of the new cells with the start cells locked,
+       the changed nets' wires off, incremental global route, detailed
+       route, antenna check, then fill and supplies. No cell is added after
+       the last detailed route.
+     - ``flow/nlm_top_eco1/functional_eco.tcl``; sign-off's routing, drc and
+       lvs checks of the ECO configuration (``runs/eco_1.rst``)
+   * - E2
+     - Bounds on the ECO's size taken from the synthesized cone alone would
+       fail a correct ECO, since the netlist has no scan and the layout
+       also changes the ``cfg_clk`` leaf, the scan enable, the scan links and
+       the nets that the router moves.
+     - high
+     - The goals on ``cells_added``, ``cells_removed`` and
+       ``nets_rerouted`` count the layout-only cells and nets, with the
+       router's share from a trial ECO, and are written before the
+       sign-off run.
+     - the frozen and goals checks of ``nlm_top_eco1`` (trial: 39 added,
+       14 removed, 612 nets rerouted)
+   * - E3
+     - A configuration of its own failed the lock, because only the tile's
+       and the top's limits were locked; naming it ``nlm_top`` would have
+       overwritten release 1.2's report folder and record rows.
+     - high
+     - The configuration is ``nlm_top_eco1`` and includes the locked
+       ``signoff/nlm_top_eco1.limits.toml``, an exact copy of the top's
+       limits, which release 1.2's run copied into the project first.
+     - the lock check of ``nlm_top_eco1`` in CI and in sign-off
+   * - E4
+     - The bench change sat outside the locked ``tb/`` and could be written
+       with the RTL patch and weakened unseen.
+     - medium
+     - The bench and model patches are written from the specification apart
+       from the RTL patch, remove and loosen no check, and every frozen check
+       runs on the patched design.
+     - ``eco/tb.patch`` (its commit says how it was written); sign-off's
+       bench on the patched design, all twelve frozen tests passing; the
+       three bad variants of ``make nlm_top_eco1-bench-cases``
+   * - E5
+     - A bench check of a set and a clear of ``BAD_ADDR`` in one cycle would
+       pass vacuously, since the port serves one access at a time and a
+       write to an unlisted address ignores its data.
+     - low
+     - The interface page says that the two cannot meet, and the bench
+       checks a W1C of bit 4 in the access right after the bad one, with the
+       other sticky bits held.
+     - the W1C checks at the end of the patched ``registers`` test

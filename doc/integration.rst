@@ -518,7 +518,12 @@ reset synchronizers and the two-flop synchronizers stay off the chains.
      - ``scan_in[13]``
      - ``scan_out[69]``
      - ``cfg_clk``
-     - 163
+     - 163 (releases 1.0 to 1.2), 164 from release 1.3
+
+From release 1.3 the ``cfg_clk`` chain holds the new ``STATUS.BAD_ADDR`` flop
+after ``u_regfile.frame_rows[4]``, so it is one flop longer and its data
+arrives true at ``scan_out[69]`` instead of inverted. Take the chain order
+of release 1.3 from ``build/nlm_top_eco1/functional_eco/scan_chains.tsv``.
 
 No chain mixes clocks or rails. The eight tiles load the same data from the
 shared inputs, and each unloads on its own outputs. The longest chain holds
@@ -677,6 +682,45 @@ not with the tile's netlist, and its constraints derate the tile by 10% for
 the same reason. The top's timing models and its sign-off slack across the
 tile pins rest on that abstract. SRAM power is an estimate too, and with it
 the peak load and every static drop figure on this page.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the register port alone, as a functional ECO of
+release 1.2's routed top. It is not yet released: its ECO configuration
+``nlm_top_eco1`` passed sign-off on its final database (run eco1-rec-1,
+``runs/eco_1.rst``), and the one clean ``make signoff`` with the release bars
+that makes it a release is still to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 1.2
+     - release 1.3
+   * - ``STATUS`` bit 4, ``BAD_ADDR``
+     - reads 0
+     - sticky, W1C, set by every access to an address that the register
+       table does not list (8 to 255); the access itself is unchanged
+   * - ``ID``
+     - 0x4E4C4D01
+     - 0x4E4C4D02
+   * - ``cfg_clk`` scan chain (``scan_in[13]`` to ``scan_out[69]``)
+     - 163 flops
+     - 164 flops
+
+No port, pin, budget, constraint, latency or view format changes. The
+tile's views are release 1.1's. The top's views come from the ECO's
+database, ``build/nlm_top_eco1/functional_eco/nlm_top.odb``, its GDS
+``build/nlm_top_eco1/final/nlm_top.gds`` and sign-off's extraction of it
+(``build/signoff/nlm_top_eco1/parasitics``): ``make nlm_top_eco1-handoff``
+writes them, under the same file names, to
+``build/handoff_nlm_top_eco1/``. The ECO added 39 cells and removed 14 in
+the register port's corner of the spine and rerouted 612 nets; because
+release 1.2 placed no spare cells, the base layers change where the new
+cells stand. In eco1-rec-1 the ECO'd top has setup +62.7 ps at SS and hold
++6.2 ps at FF in every mode, flat timing +25.3 and +7.3 ps, the same static
+drop as release 1.2, and 0.04% more power in the top's own logic.
 
 Sign-off status
 ---------------
