@@ -215,8 +215,11 @@ mutants alive, none in the register port: ``nlm_tile_select.sv:145``
 (``valid_q`` of lane 3 in tile 3 stuck at 1), ``nlm_clamp.sv:12`` (tile 3's
 clamp open stuck at 1 on one bit), and in the control draw
 ``nlm_tile_ingest.sv:171`` and ``:201``, ``nlm_tile_bist.sv:67`` and
-``nlm_tile_accumulate.sv:100``. Their traces are in the survivors section
-below, or stand as open where none was written.
+``nlm_tile_accumulate.sv:100``. They carry the numbers, lines and texts of
+the six survivors of release 1.2's draw, since the patch changes no other
+RTL file, and each is explained in an earlier record; the traces, with a
+probe run of each mutant through the twelve bench runs, are in
+``mutant_survivors_6.rst``. No new test was added.
 
 What failed or went unchecked
 -----------------------------
