@@ -1110,3 +1110,25 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers at both levels
      - SIGNOFF PASS at both levels with ``--release``, records matched (16 and 17 figures); every own script passed; 1 h 19 min; hand-off views built and read back, four bad views refused
      - ``release_1_2.rst``
+   * - eco1-rec-1
+     - top's functional ECO 1 (``nlm_top_eco1``), ``signoff run --record`` on the ECO built in release 1.2's clean build
+     - 7b44054 (design inputs of 5484e3f)
+     - functional ECO, sign-off
+     - +62.7
+     - 0
+     - +6.2
+     - n/a
+     - 0 judged markers
+     - SIGNOFF PASS, 30 checks; 39 cells added, 14 removed, 612 nets rerouted; record written (15 figures); own scripts passed (eco1-own-1)
+     - ``eco_1.rst``
+   * - ci-6
+     - CI (``.ci/run``) on a fresh clone, with ``CI=true`` and an empty HOME, with the ECO's lock, design, bench, coverage, mutants and early check
+     - bc4021f
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 steps passed, 0 failed, in 19 min 22 s
+     - none
