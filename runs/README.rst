@@ -1112,7 +1112,7 @@ used; a run on work that was committed later names the commit that holds it.
      - ``release_1_2.rst``
    * - eco1-rec-1
      - top's functional ECO 1 (``nlm_top_eco1``), ``signoff run --record`` on the ECO built in release 1.2's clean build
-     - 7b44054 (design inputs of 5484e3f)
+     - 5484e3f
      - functional ECO, sign-off
      - +62.7
      - 0

@@ -128,8 +128,9 @@ outline, placement and clock tree under ``[frozen]``, with the 14 removed
 cells and the new clock sink excepted. No signal layer is kept, because the
 rerouted nets had wires on M1 to M7.
 
-Run eco1-rec-1, ``signoff run signoff/nlm_top_eco1.toml --record -j 11`` on
-the ECO built in release 1.2's clean build, 03:37:13 to 04:32:38 UTC
+Run eco1-rec-1, ``signoff run signoff/nlm_top_eco1.toml --record -j 11`` with
+the configuration of 5484e3f, on the ECO built by the scripts of 5b4fdd1 in
+release 1.2's clean build, 03:37:13 to 04:32:38 UTC
 (55 min):
 
 .. code-block:: text
@@ -145,7 +146,7 @@ the ECO built in release 1.2's clean build, 03:37:13 to 04:32:38 UTC
    SIGNOFF PASS nlm_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The own scripts on the ECO'd top (run eco1-own-1, ``make THREADS=4`` of
-each target, 04:33 to 04:39 UTC) all passed, each refusing its bad case:
+each target at 3cabfd7, 04:33 to 04:39 UTC) all passed, each refusing its bad case:
 flat timing in every mode at both corners against +15 ps setup at SS and
 +5 ps hold at FF, the target check (16 of 16), the scan shift (82,745 bits
 on 70 chains, ``scan_in[13]`` 164 flops, pwr_req 1 throughout), BIST on the
