@@ -1132,3 +1132,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - 11 steps passed, 0 failed, in 19 min 22 s
      - none
+   * - signoff-dry-7
+     - rehearsal of release 1.3's ``make signoff`` with the release bars on a clean checkout (tile and ECO'd top), then ``make nlm_top_eco1-handoff`` and its case
+     - 7b44054
+     - GDS, ECO, sign-off, own scripts, hand-off
+     - +70.0 tile, +62.7 top
+     - 0
+     - +9.8 tile, +6.2 top
+     - n/a
+     - 0 judged markers at both levels
+     - SIGNOFF PASS at both levels with ``--release``, records matched (16 and 17 figures); every own script passed; 1 h 16 min; not the release run
+     - ``eco_1.rst``

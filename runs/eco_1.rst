@@ -222,6 +222,45 @@ RTL file, and each is explained in an earlier record; the traces, with a
 probe run of each mutant through the twelve bench runs, are in
 ``mutant_survivors_6.rst``. No new test was added.
 
+Rehearsal of the release run
+----------------------------
+
+Run signoff-dry-7 rehearsed release 1.3's release run: ``make signoff
+THREADS=8 SIGNOFF_FLAGS="--release -j 14"`` on a fresh clone of 7b44054 with
+an empty ``build/`` under ``/var/cache``, the lock beside it and an empty
+HOME, 05:01:02 to 06:16:37 UTC (1 h 16 min). It is not the release run,
+which starts a session, but it ran every part that run will run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result
+     - time
+   * - flow-tile, flow-top, flow-eco1
+     - pass; the ECO's database and DEF equal eco1-rec-1's byte for byte
+     - 1, 3 and 4 min
+   * - signoff-tile, release bars
+     - SIGNOFF PASS, 29 checks, record 16 of 16
+     - 15 min
+   * - signoff-top-eco1, release bars
+     - SIGNOFF PASS, 31 checks, record 17 of 17
+     - 46 min
+   * - flat-timing, check-targets, scan shifts, bist-netlist, test,
+       test-eco1
+     - pass, each with its bad cases refused; 16 of 16 targets
+     - 5 min in all
+
+.. code-block:: text
+
+   SIGNOFF PASS nlm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nlm_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff-all: pass
+
+``make nlm_top_eco1-handoff HANDOFF_RUN=signoff-dry-7`` then built and read
+back every view, the top's from the ECO's database, and ``make
+nlm_top_eco1-handoff-case`` refused the four bad views.
+
 What failed or went unchecked
 -----------------------------
 
@@ -234,6 +273,7 @@ What failed or went unchecked
 * Nothing checks crosstalk, as in release 1.2. The margins against it are
   those above.
 * The whole-run power was not measured on the ECO.
-* The record run is not the release run: release 1.3's one ``make signoff``
-  with the release bars on a fresh clone is still to run, and with it the
-  hand-off views from that run.
+* Neither the record run nor the rehearsal is the release run: release
+  1.3's one ``make signoff`` with the release bars on a fresh clone, at the
+  start of a session, is still to run, and with it the hand-off views from
+  that run.
