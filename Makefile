@@ -89,6 +89,9 @@ include scripts/Makefile.inc
 # Hand-off views
 include flow/handoff.mk
 
+# Top testbench with its patches
+include eco/bench_1_4.mk
+
 # The tile's floorplan check must refuse a settings file with a wrong target
 .PHONY: nlm_tile-check-floorplan-case
 nlm_tile-check-floorplan-case: $(BUILD_DIR)/nlm_tile/place/nlm_tile.odb

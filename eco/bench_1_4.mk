@@ -1,0 +1,52 @@
+# Top testbench from release 1.4 on
+
+# tb/ stays as locked. The bench that the top is signed off with is a copy
+# under build/ with the patches below applied in order.
+NLM_TOP_BENCH_PATCHES := eco/tb.patch $(wildcard eco/tb_1_4.patch)
+NLM_TOP_SRC           := $(BUILD_DIR)/nlm_top/src
+NLM_TOP_BENCH_RUN     := $(BUILD_DIR)/nlm_top/bench_run
+
+# Kit cells, SRAM models, the RTL, the model and the patched bench
+NLM_TOP_DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nlm_top.json'))['files']))")
+NLM_TOP_BENCH_FILES   = tb/nlm_tb_kit_cells.sv tb/models/nlm_sram_fault_pkg.sv tb/models/fakeram_256x128.sv \
+	tb/models/fakeram7_256x32.sv $(NLM_TOP_DESIGN_FILES) \
+	$(NLM_TOP_SRC)/model/nlm_model_pkg.sv $(NLM_TOP_SRC)/tb/nlm_tb_pkg.sv $(NLM_TOP_SRC)/tb/nlm_tb.sv
+
+.PHONY: nlm_top-bench-src nlm_top-bench
+
+nlm_top-bench-src: $(NLM_TOP_SRC)/bench.txt
+
+# Copy the model and the bench, and apply the patches to the copy
+$(NLM_TOP_SRC)/bench.txt: $(NLM_TOP_BENCH_PATCHES) $(shell find model tb -type f)
+	rm -rf $(@D)/model $(@D)/tb
+	mkdir -p $(@D)
+	cp -r model tb $(@D)/
+	rm -f $@.tmp
+	for patch in $(NLM_TOP_BENCH_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
+		echo "$$patch $$(sha256sum < $$patch | cut -c1-16)" >> $@.tmp; \
+	done
+	mv $@.tmp $@
+
+# Run one test of the patched bench on a list of design files. The run passes
+# on exit 0 with BENCH PASS as the bench's last verdict.
+# $(1): design files, $(2): run folder, $(3): plusargs
+define nlm_top_bench_run
+	@mkdir -p $(2)
+	@printf '%s\n' $(abspath $(1)) $(3) > $(2)/files.f
+	@echo "bench: running $(3) in $(2)"
+	@start=$$(date +%s); \
+	$(call run_sim,$(2)/files.f,nlm_tb,$(2)/sim.log) > $(2)/tail.txt; status=$$?; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/sim.log | tail -1); \
+	echo "bench: exit $$status, $${last:-no verdict}, after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo PASS > $(2)/result; else echo FAIL > $(2)/result; fi
+endef
+
+# One test of the patched bench on rtl/, for example
+# make nlm_top-bench BENCH_ARGS="+test=power"
+BENCH_ARGS ?= +test=registers
+BENCH_NAME ?= $(shell echo '$(BENCH_ARGS)' | tr -c 'a-zA-Z0-9_\n' '_' | sed 's/^_*//')
+
+nlm_top-bench: nlm_top-bench-src
+	$(call nlm_top_bench_run,$(NLM_TOP_BENCH_FILES),$(NLM_TOP_BENCH_RUN)/$(BENCH_NAME),$(BENCH_ARGS))
+	@grep -qx PASS $(NLM_TOP_BENCH_RUN)/$(BENCH_NAME)/result
