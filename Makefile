@@ -63,7 +63,7 @@ check-floorplan: $(BLOCK)-check-floorplan
 BLOCKS :=
 
 include tools/tools.mk
-include $(wildcard flow/*/block.mk)
+include flow/nlm_tile/block.mk flow/nlm_top/block.mk
 
 # Tile through global placement, with the floorplan check
 ci-flow:
@@ -104,13 +104,12 @@ nlm_tile-check-floorplan-case: $(BUILD_DIR)/nlm_tile/place/nlm_tile.odb
 
 # The project's own tests, which CI runs first
 .PHONY: test
-test: unit fourstate fourstate-cases nlm_top-check-floorplan-case
-	@echo "test: unit benches, four-state benches and their bad cases, top floorplan check case passed"
+test: unit fourstate fourstate-cases nlm_top-check-floorplan-case nlm_top-bench-cases
+	@echo "test: unit benches, four-state benches, the top bench's cases and their bad cases, top floorplan check case passed"
 
-# Every level from a clean checkout to GDS, the ECO of the top included,
-# sign-off of the tile and the ECO'd top, and the own scripts on the final
-# layouts. Every part runs, and the summary lands in
-# build/signoff_all/summary.txt.
+# Every level from a clean checkout to GDS, sign-off of the tile and the
+# top, and the own scripts on the final layouts. Every part runs, and the
+# summary lands in build/signoff_all/summary.txt.
 .PHONY: signoff
 signoff:
 	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) scripts/signoff_all.sh

@@ -75,8 +75,8 @@
     "files": [
       "model/nlm_model_pkg.sv",
       "tb/models/nlm_sram_fault_pkg.sv",
-      "tb/nlm_tb_pkg.sv",
-      "tb/nlm_tb.sv"
+      "build/nlm_top/src/tb/nlm_tb_pkg.sv",
+      "build/nlm_top/src/tb/nlm_tb.sv"
     ],
     "inc": [],
     "data": [],

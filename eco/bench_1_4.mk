@@ -6,21 +6,22 @@ NLM_TOP_BENCH_PATCHES := eco/tb.patch $(wildcard eco/tb_1_4.patch)
 NLM_TOP_SRC           := $(BUILD_DIR)/nlm_top/src
 NLM_TOP_BENCH_RUN     := $(BUILD_DIR)/nlm_top/bench_run
 
-# Kit cells, SRAM models, the RTL, the model and the patched bench
+# Kit cells, SRAM models, the RTL, the model and the patched bench, as in
+# designs/nlm_top.json
 NLM_TOP_DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/nlm_top.json'))['files']))")
 NLM_TOP_BENCH_FILES   = tb/nlm_tb_kit_cells.sv tb/models/nlm_sram_fault_pkg.sv tb/models/fakeram_256x128.sv \
 	tb/models/fakeram7_256x32.sv $(NLM_TOP_DESIGN_FILES) \
-	$(NLM_TOP_SRC)/model/nlm_model_pkg.sv $(NLM_TOP_SRC)/tb/nlm_tb_pkg.sv $(NLM_TOP_SRC)/tb/nlm_tb.sv
+	model/nlm_model_pkg.sv $(NLM_TOP_SRC)/tb/nlm_tb_pkg.sv $(NLM_TOP_SRC)/tb/nlm_tb.sv
 
 .PHONY: nlm_top-bench-src nlm_top-bench
 
 nlm_top-bench-src: $(NLM_TOP_SRC)/bench.txt
 
-# Copy the model and the bench, and apply the patches to the copy
-$(NLM_TOP_SRC)/bench.txt: $(NLM_TOP_BENCH_PATCHES) $(shell find model tb -type f)
-	rm -rf $(@D)/model $(@D)/tb
+# Copy the bench, and apply the patches to the copy
+$(NLM_TOP_SRC)/bench.txt: $(NLM_TOP_BENCH_PATCHES) $(shell find tb -type f)
+	rm -rf $(@D)/tb
 	mkdir -p $(@D)
-	cp -r model tb $(@D)/
+	cp -r tb $(@D)/
 	rm -f $@.tmp
 	for patch in $(NLM_TOP_BENCH_PATCHES); do \
 		patch -p1 --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; \
@@ -50,3 +51,49 @@ BENCH_NAME ?= $(shell echo '$(BENCH_ARGS)' | tr -c 'a-zA-Z0-9_\n' '_' | sed 's/^
 nlm_top-bench: nlm_top-bench-src
 	$(call nlm_top_bench_run,$(NLM_TOP_BENCH_FILES),$(NLM_TOP_BENCH_RUN)/$(BENCH_NAME),$(BENCH_ARGS))
 	@grep -qx PASS $(NLM_TOP_BENCH_RUN)/$(BENCH_NAME)/result
+
+# Cases that the patched bench must refuse
+# Each case is the RTL with a patch from tests/cases applied to a copy, and
+# one test of the bench, which must fail with a line for every pattern given.
+# A case that is not refused is noted in the missed file, and the next one
+# still runs.
+NLM_TOP_BENCH_CASES := $(BUILD_DIR)/nlm_top/bench_cases
+
+# $(1): case, $(2): patch, $(3): plusargs, $(4): patterns
+define nlm_top_bench_case
+	@rm -rf $(NLM_TOP_BENCH_CASES)/$(1)
+	@mkdir -p $(NLM_TOP_BENCH_CASES)/$(1)
+	@cp -r rtl $(NLM_TOP_BENCH_CASES)/$(1)/
+	patch -p1 --no-backup-if-mismatch -d $(NLM_TOP_BENCH_CASES)/$(1) < $(2)
+	$(call nlm_top_bench_run,$(patsubst rtl/%,$(NLM_TOP_BENCH_CASES)/$(1)/rtl/%,$(NLM_TOP_BENCH_FILES)),$(NLM_TOP_BENCH_CASES)/$(1)/run,$(3))
+	@log=$(NLM_TOP_BENCH_CASES)/$(1)/run/sim.log; \
+	if grep -qx PASS $(NLM_TOP_BENCH_CASES)/$(1)/run/result; then \
+		echo "bench case $(1): PASSED, the bench missed it"; echo $(1) >> $(NLM_TOP_BENCH_CASES)/missed; \
+	else \
+		for pattern in $(4); do \
+			if line=$$(grep -Em 1 "$$pattern" $$log); then \
+				echo "bench case $(1): refused: $$line"; \
+			else \
+				echo "bench case $(1): failed, but no line matches '$$pattern'"; echo $(1) >> $(NLM_TOP_BENCH_CASES)/missed; \
+			fi; \
+		done; \
+	fi
+endef
+
+# BAD_ADDR never set, and set by the listed address 7
+NLM_TOP_CASE_NO_SET         := tests/cases/eco1_bad_addr_no_set/rtl.patch
+NLM_TOP_CASE_LISTED_SET     := tests/cases/eco1_bad_addr_listed_set/rtl.patch
+NLM_TOP_CASE_NO_SET_LINE     = 'ERROR STATUS.BAD_ADDR reads 0 after the (read|write) of address [0-9]+. expected 1'
+NLM_TOP_CASE_LISTED_SET_LINE = 'ERROR STATUS.BAD_ADDR reads 1 after the (read|write) of address 7. expected 0'
+NLM_TOP_CASES := no_set listed_set
+
+.PHONY: nlm_top-bench-cases
+nlm_top-bench-cases: nlm_top-bench-src $(NLM_TOP_CASE_NO_SET) $(NLM_TOP_CASE_LISTED_SET)
+	@mkdir -p $(NLM_TOP_BENCH_CASES)
+	@rm -f $(NLM_TOP_BENCH_CASES)/missed
+	$(call nlm_top_bench_case,no_set,$(NLM_TOP_CASE_NO_SET),+test=registers,$(NLM_TOP_CASE_NO_SET_LINE))
+	$(call nlm_top_bench_case,listed_set,$(NLM_TOP_CASE_LISTED_SET),+test=registers,$(NLM_TOP_CASE_LISTED_SET_LINE))
+	@if [ -f $(NLM_TOP_BENCH_CASES)/missed ]; then \
+		echo "bench cases: FAIL, not refused for their reason: $$(sort -u $(NLM_TOP_BENCH_CASES)/missed | xargs)"; exit 1; \
+	fi
+	@echo "bench cases: all $(words $(NLM_TOP_CASES)) refused"

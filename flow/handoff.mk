@@ -1,9 +1,9 @@
 # Hand-off views of the tile and the top
 
 # Top level
-# nlm_top is release 1.2's routed top and nlm_top_eco1 release 1.3's
-# functional ECO of it. The views have the same names for either level, so
-# each level gets a folder of its own.
+# nlm_top is the routed top that make builds. nlm_top_eco1 is release 1.3's
+# functional ECO, which only that release's commit builds. The views have the
+# same names for either level, so each level gets a folder of its own.
 HANDOFF_TOP_LEVEL ?= nlm_top
 HANDOFF_TOP_STAGE_nlm_top      := eco
 HANDOFF_TOP_STAGE_nlm_top_eco1 := functional_eco

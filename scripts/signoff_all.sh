@@ -34,31 +34,27 @@ part() {
 
 # Build every level to GDS
 part flow-tile make THREADS="$threads" BLOCK=nlm_tile nlm_tile-all nlm_tile-line-ends-case
-part flow-top make THREADS="$threads" BLOCK=nlm_top nlm_top-gds nlm_top-route-picture nlm_top-power-sources-check
-part flow-eco1 make THREADS="$threads" nlm_top_eco1-src nlm_top_eco1-gds nlm_top_eco1-picture
+part flow-top make THREADS="$threads" BLOCK=nlm_top nlm_top-gds nlm_top-route-picture nlm_top-power-sources-check \
+    nlm_top-bench-src
 
-# Sign the tile and the ECO'd top off, the tile first, since the top reads
-# its report. Release 1.2's top, which the ECO starts from, keeps its own
-# sign-off and is not signed off again here.
+# Sign each level off, the tile first, since the top reads its report
 part signoff-tile signoff run signoff/nlm_tile.toml $signoff_flags
-part signoff-top-eco1 signoff run signoff/nlm_top_eco1.toml $signoff_flags
+part signoff-top signoff run signoff/nlm_top.toml $signoff_flags
 
 # Run the own scripts on the final layouts, then the unit and four-state
-# benches and the ECO's bench cases with their bad cases
-part flat-timing make THREADS="$threads" nlm_top_eco1-flat-timing nlm_top_eco1-flat-timing-case
-part check-targets make THREADS="$threads" nlm_top_eco1-check-targets nlm_top_eco1-check-targets-case
+# benches and the top bench's cases, each with its bad cases
+part flat-timing make THREADS="$threads" flat-timing flat-timing-case
+part check-targets make THREADS="$threads" check-targets check-targets-case
 part scan-shift-tile make THREADS="$threads" BLOCK=nlm_tile nlm_tile-scan-shift nlm_tile-scan-shift-case NLM_TILE_SCAN_STAGE=eco
-part scan-shift-top make THREADS="$threads" nlm_top_eco1-scan-shift nlm_top_eco1-scan-shift-case
-part bist-netlist make THREADS="$threads" nlm_top_eco1-bist-netlist nlm_top_eco1-bist-netlist-case
+part scan-shift-top make THREADS="$threads" BLOCK=nlm_top nlm_top-scan-shift nlm_top-scan-shift-case
+part bist-netlist make THREADS="$threads" BLOCK=nlm_top nlm_top-bist-netlist nlm_top-bist-netlist-case
 part test make THREADS="$threads" test
-part test-eco1 make THREADS="$threads" nlm_top_eco1-fourstate nlm_top_eco1-fourstate-cases nlm_top_eco1-bench-registers \
-    nlm_top_eco1-bench-cases
 
 # Summarize
 echo
 echo "signoff-all: summary"
 cat "$summary"
-for part_name in signoff-tile signoff-top-eco1; do
+for part_name in signoff-tile signoff-top; do
     verdict=$(grep -h '^SIGNOFF ' "$out/$part_name.log" | tail -1)
     echo "$part_name: ${verdict:-no verdict line}" | tee -a "$summary"
 done
