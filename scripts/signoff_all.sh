@@ -45,6 +45,7 @@ part signoff-top signoff run signoff/nlm_top.toml $signoff_flags
 # benches and the top bench's cases, each with its bad cases
 part flat-timing make THREADS="$threads" flat-timing flat-timing-case
 part check-targets make THREADS="$threads" check-targets check-targets-case
+part reset-outputs make THREADS="$threads" reset-outputs reset-outputs-case
 part scan-shift-tile make THREADS="$threads" BLOCK=nlm_tile nlm_tile-scan-shift nlm_tile-scan-shift-case NLM_TILE_SCAN_STAGE=eco
 part scan-shift-top make THREADS="$threads" BLOCK=nlm_top nlm_top-scan-shift nlm_top-scan-shift-case
 part bist-netlist make THREADS="$threads" BLOCK=nlm_top nlm_top-bist-netlist nlm_top-bist-netlist-case
