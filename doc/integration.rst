@@ -160,7 +160,7 @@ outputs are held to a transition of 320 ps.
    * - resets
      - ``rst_core_n``, ``rst_cfg_n`` (south), ``rst_isp_n`` (west)
      - south, west
-     - asynchronous
+     - asynchronous, asserted in step with the domain's clock
      - none
      -
    * - test controls
@@ -177,9 +177,14 @@ outputs are held to a transition of 320 ps.
      - 3.0 in shift, 0.10 otherwise
 
 In shift, every port has 3.0 ns in and out against its clock at 10 ns.
-``pwr_ack`` reaches only a two-flop synchronizer on ``cfg_clk``, and each
-reset pin only its domain's reset synchronizer, so neither needs a timing
-relation to any clock.
+``pwr_ack`` reaches only a two-flop synchronizer on ``cfg_clk``, so it needs no
+timing relation to any clock. A reset's release needs none either, but its
+fall reaches outputs without a clock edge: ``hist_ready`` and ``out_valid``
+fall within 0.7 ns of the fall of ``rst_core_n``, and ``cfg_ack``
+within 1.5 ns of the fall of ``rst_cfg_n``, at SS. Assert
+``rst_core_n`` in step with ``clk_core`` and ``rst_cfg_n`` in step with
+``cfg_clk``, so that this delay meets your budget on these ports, or else
+take the three outputs as asynchronous while a reset is asserted.
 
 Clocks
 ------
@@ -266,9 +271,10 @@ interface page, Resets).
      - what it does alone
    * - ``rst_core_n``
      - 40 ns
-     - Clears the input, dealer, arbiter and output, closes the clamps,
-       stops the tile clock and holds the tile reset. ``hist_ready`` and
-       ``out_valid`` are 0 until it ends. The register port sees it within
+     - Clears the input, dealer, arbiter and output, cutting short a
+       histogram being sent on ``out_``, closes the clamps, stops the tile
+       clock and holds the tile reset. ``hist_ready`` and ``out_valid`` are 0
+       until it ends. The register port sees it within
        four ``cfg_clk`` cycles, sends the configuration again afterwards, and
        starts the tiles again if the rail is on and ``BYPASS`` is 0. The input
        discards beats until the next ``hist_sof``, and ``out_frame`` restarts
@@ -412,21 +418,23 @@ Power-up runs when you write ``CTRL.BYPASS`` = 0 with the rail off:
 2. Once ``pwr_ack`` has passed its synchronizer (``STATUS.RAIL_ON``), the
    core starts the tile clock with the tile reset held, releases the reset
    after 16 ``clk_core`` cycles and opens the clamps. ``STATUS.TILES_ON``
-   rises.
+   rises within 20 ``cfg_clk`` cycles and 40 ``clk_core`` cycles after
+   ``pwr_ack`` rises.
 3. The first frame that starts after that is denoised.
 
 Power-down runs when you write ``CTRL.BYPASS`` = 1 with the tiles on:
 
-1. The denoised frame in progress is finished. The next frame is raw, and its
-   beats wait on ``hist_ready`` until the tiles have sent every result of the
-   frame before.
+1. The denoised frame in progress is finished. The next frame is raw. Up to 17
+   of its beats are taken into the spine buffer, and the rest wait on
+   ``hist_ready`` until the tiles have sent every result of the frame before.
 2. The core closes the clamps, stops the tile clock and asserts the tile
    reset. ``STATUS.TILES_ON`` falls.
 3. ``pwr_req`` falls, and the controller waits for ``pwr_ack`` to fall.
 
 ``PWR_TIMEOUT`` (register 4, bits 15:0) sets the wait in ``cfg_clk`` cycles.
 It resets to 1,000, which is 10 us at the 10 ns ``cfg_clk``, and 0 waits for
-ever. If the board never answers:
+ever. A wait times out on its (``PWR_TIMEOUT`` + 1)th ``cfg_clk`` edge if
+``STATUS.RAIL_ON`` has not changed by then. If the board never answers:
 
 .. list-table::
    :header-rows: 1

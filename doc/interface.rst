@@ -234,8 +234,8 @@ A beat moves on each rising edge of ``clk_core`` at which ``hist_valid`` and
 ``hist_ready`` are both high. A histogram is four consecutive accepted beats,
 bins 0 to 7 first. A frame is up to ``FRAME_ROWS`` rows of 320 histograms in
 raster order. ``hist_sof`` is high on the first beat of a frame.
-``hist_ready`` is a register output and does not depend on ``hist_valid`` in
-the same cycle.
+``hist_ready`` never depends on ``hist_valid``. It is a register output gated
+by the core's reset (see Resets).
 
 The input keeps a beat count, a column and a row. The following rules decide
 what happens to each accepted beat.
@@ -267,9 +267,10 @@ was completely accepted is forwarded, so a partial row appears on
 ``out_`` up to its last whole histogram, and a partial histogram is dropped.
 
 ``hist_ready`` can be low for long stretches: during a reset, until the
-configuration has been sent to the core after any reset, while the tiles hold
-a row slot, during BIST, and while a mode change waits for the tiles to
-drain.
+configuration has been sent to the core after any reset (within 40
+``cfg_clk`` cycles and 40 ``clk_core`` cycles after the reset ends), while the
+tiles hold a row slot, during BIST, and while a mode change waits for the
+tiles to drain.
 
 Result output
 -------------
@@ -282,8 +283,9 @@ The four beats of a histogram are consecutive beats on ``out_``: no beat of
 another histogram comes between them. ``out_row``, ``out_col``, ``out_raw``
 and ``out_frame`` are the same on all four beats.
 
-Results of one tile leave in raster order of its strip. The order between
-tiles is free: a receiver must place each histogram by its ``out_row`` and
+Results of one tile leave in raster order of its strip, and raw histograms
+leave in the order in which they were accepted. The order between tiles is
+free: a receiver must place each histogram by its ``out_row`` and
 ``out_col``. Results of two adjacent frames can be interleaved, and
 ``out_frame`` tells them apart. ``out_frame`` is 0 for the first frame after a
 core reset and changes at every frame start, raw or denoised.
@@ -293,10 +295,13 @@ frame each completely accepted histogram appears once, unchanged, with
 ``out_raw`` high.
 
 An abort (a ``rst_cfg_n`` while the core runs, or a BIST start) can cut a
-histogram that is being sent. The histogram is then completed with beats of
-zero data, with its own tags, so that ``out_`` always carries whole
-histograms, and ``STATUS.OUT_ABORT`` is set. After an abort the input
-discards beats until the next ``hist_sof``.
+histogram that is being sent. A histogram is being sent once a beat of it has
+left its tile or the spine buffer, including a beat held in the skid
+register. The histogram is then completed with beats of zero data, with its
+own tags, so that an abort leaves no partial histogram on ``out_``, and
+``STATUS.OUT_ABORT`` is set. Every other histogram not yet on ``out_`` is
+dropped, raw or denoised. After an abort the input discards beats until the
+next ``hist_sof``.
 
 Pass-through
 ------------
@@ -307,7 +312,8 @@ pass-through runs in func, bypass and capture modes, whatever the state of
 the tiles, the core or the register port. During ``rst_isp_n``,
 ``pt_out_valid`` is 0 from the first ``clk_isp`` edge of the reset. After the
 reset ends, the synchronizer takes two edges and the stages four more, so
-``pt_out_valid`` follows ``pt_in_valid`` again from the sixth edge on.
+``pt_out_valid`` follows ``pt_in_valid`` again from the sixth edge on, and is 0
+until then.
 ``pt_out_data`` is not reset.
 
 Register port
@@ -323,12 +329,16 @@ The port uses a four-phase handshake on ``cfg_clk``.
 4. The design lowers ``cfg_ack`` on the next edge. The host can start the
    next access once ``cfg_ack`` is low.
 
-A read is acknowledged on the second edge after ``cfg_req`` rises. A write to
-``ID``, ``PWR_TIMEOUT`` or ``STATUS`` is acknowledged in the same way. A write
+A read is acknowledged on the second edge after ``cfg_req`` rises, or on the
+fourth edge after ``rst_cfg_n`` rises if that is later. A write to ``ID``,
+``PWR_TIMEOUT``, ``STATUS``, ``BIST_FAIL0`` or ``BIST_FAIL1`` is acknowledged
+in the same way, and a write to a read-only register changes nothing. A write
 to ``CTRL``, ``FRAME_ROWS`` or ``FILTER_SHIFT`` is acknowledged only after the
 core holds the new value: it waits while the core is in reset and until the
-configuration that followed the reset has been taken. Only ``rst_cfg_n``
-abandons an access. ``cfg_ack`` is 0 while ``rst_cfg_n`` is low.
+configuration that followed the reset has been taken. With the core running
+and configured, it is acknowledged within 30 ``cfg_clk`` edges. Only
+``rst_cfg_n`` abandons an access. ``cfg_ack`` is 0 while ``rst_cfg_n`` is
+low.
 
 Registers
 ~~~~~~~~~
@@ -371,7 +381,9 @@ From release 1.3 such an access also sets ``STATUS.BAD_ADDR``.
      - ``PWR_TIMEOUT``
      - RW
      - 1000
-     - 15:0: ``cfg_clk`` cycles to wait for ``pwr_ack``; 0 waits for ever
+     - 15:0: ``cfg_clk`` cycles to wait for ``pwr_ack``; 0 waits for ever. A
+       new value applies at once to a wait in progress, counted from the
+       start of the wait.
    * - 5
      - ``STATUS``
      - RO, W1C
@@ -430,7 +442,8 @@ histogram banks 0 to 3, 4 and 5 the signature banks 0 and 1.
    * - 10
      - ``PWR_BUSY``
      - live
-     - the power sequencer is between stable states
+     - the power sequencer is between stable states: 0 only while the rail
+       is off and not requested, or while the tiles are on
    * - 11
      - ``TILES_ON``
      - live
@@ -442,7 +455,8 @@ histogram banks 0 to 3, 4 and 5 the signature banks 0 and 1.
    * - 13
      - ``BIST_DONE``
      - live
-     - the last BIST has finished; cleared by a BIST start
+     - the last BIST has finished; cleared by a BIST start, a core reset or
+       ``rst_cfg_n``
    * - 14
      - ``CORE_WAIT``
      - live
@@ -455,9 +469,11 @@ which ``cfg_ack`` rises for the access to an unlisted address; the access is
 otherwise unchanged (it reads 0, ignores the write and is acknowledged like a
 read). A write to ``STATUS`` clears bit 4 where its data has a 1 and leaves
 the other sticky bits as its data says. All sticky bits are cleared by
-``rst_cfg_n``.
-Live bits reach ``STATUS`` through a synchronizer and can lag the core by up
-to four ``cfg_clk`` cycles.
+``rst_cfg_n``, and the sticky bits that an abort by ``rst_cfg_n`` causes are
+set after the reset ends. A sticky bit that the core sets reaches ``STATUS``
+within 8 ``cfg_clk`` cycles and 8 ``clk_core`` cycles of its event. Live bits
+reach ``STATUS`` through a synchronizer and can lag the core by up to four
+``cfg_clk`` cycles.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -484,10 +500,15 @@ Requests that meet
        discards beats until the next ``hist_sof``.
    * - BIST started while BIST runs
      - ignored
+   * - ``BYPASS`` written 1 while BIST runs
+     - The power-down waits until BIST has finished.
    * - write to a core register while the core is in reset
      - acknowledged after the reset ends and the core has taken it
    * - ``rst_core_n`` during a write to a core register
-     - acknowledged after the reset ends and the core has taken it
+     - acknowledged after the reset ends and the core has taken it. A write
+       that the core took before the register port saw the reset can be
+       acknowledged in the first four ``cfg_clk`` cycles of the reset. Either
+       way the value is sent again after the reset.
    * - ``rst_cfg_n`` during any access
      - the access is abandoned, ``cfg_ack`` stays 0
    * - ``STATUS`` write of 1 while the bit is being set
@@ -515,18 +536,21 @@ Power-up runs when ``BYPASS`` is written 0 with the rail off:
 
 1. ``pwr_req`` rises. The sequencer waits for ``pwr_ack``.
 2. The core starts the tile clock with the tile reset held, releases the tile
-   reset after 16 cycles, and opens the clamps. ``TILES_ON`` rises.
+   reset after 16 cycles, and opens the clamps. ``TILES_ON`` rises within 20
+   ``cfg_clk`` cycles and 40 ``clk_core`` cycles after ``pwr_ack`` rises.
 3. The first frame that starts after that is denoised. Frames stay raw until
    then.
 
-If ``pwr_ack`` has not risen after ``PWR_TIMEOUT`` cycles, ``pwr_req`` falls,
-``CTRL.BYPASS`` returns to 1 and ``STATUS.PWR_TIMEOUT`` is set.
+A wait times out on its (``PWR_TIMEOUT`` + 1)th ``cfg_clk`` edge if
+``STATUS.RAIL_ON`` has not changed by then. If ``pwr_ack`` has not risen by
+then, ``pwr_req`` falls, ``CTRL.BYPASS`` returns to 1 and
+``STATUS.PWR_TIMEOUT`` is set.
 
 Power-down runs when ``BYPASS`` is written 1 with the tiles on:
 
-1. The denoised frame in progress is finished. The next frame is raw, and
-   its beats wait on ``hist_ready`` until the tiles have sent every result of
-   the frame before. If ``BYPASS`` is 0 again before the core acts, the
+1. The denoised frame in progress is finished. The next frame is raw. Up to
+   17 of its beats are taken into the spine buffer, and the rest wait on
+   ``hist_ready`` until the tiles have sent every result of the frame before. If ``BYPASS`` is 0 again before the core acts, the
    power-down does not take place.
 2. The core closes the clamps, stops the tile clock and asserts the tile
    reset. ``TILES_ON`` falls.
@@ -555,7 +579,7 @@ synchronously.
        four ``cfg_clk`` cycles, sends the configuration again after it ends,
        and starts the tiles again if the rail is on and ``BYPASS`` is 0. The
        input discards beats until the next ``hist_sof``. ``out_frame``
-       restarts at 0.
+       restarts at 0. A histogram being sent on ``out_`` is cut short.
    * - ``rst_cfg_n``
      - 40 ns
      - Resets every register to its reset value, so ``BYPASS`` is 1 and
@@ -572,6 +596,17 @@ slowest clock that must see the reset (``cfg_clk``), and the two-flop
 synchronizer that tells the other domain. Scan shift and capture bypass the
 synchronizers: with ``test_mode`` high each reset pin drives its domain
 directly.
+
+The fall of ``rst_core_n`` takes ``hist_ready`` and ``out_valid`` to 0, and
+the fall of ``rst_cfg_n`` takes ``cfg_ack`` to 0, without waiting for a clock
+edge, so that no port takes a transfer while its logic is in reset. The reset
+clears its synchronizer at once, and a gate after the synchronizer holds the
+output low. At SS ``hist_ready`` and ``out_valid`` fall within 0.7 ns
+of the fall of ``rst_core_n``, and ``cfg_ack`` within 1.5 ns of the
+fall of ``rst_cfg_n``. Assert ``rst_core_n`` in step with ``clk_core`` and
+``rst_cfg_n`` in step with ``cfg_clk``, so that this delay meets your budget
+on these ports, or else take the three outputs as asynchronous while a reset
+is asserted. The release of a reset needs no timing relation to any clock.
 
 Tile ports
 ----------
@@ -593,7 +628,9 @@ driven by a top register. Every output is a register output.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, low for at least 16 cycles
+     - synchronous reset, low for at least 16 cycles. The tile drops beats
+       and markers on the first two edges at which ``rst_n`` is high, and
+       ``in_ready`` rises on the third. Start no frame before it.
    * - ``in_valid``
      - in
      - 1
@@ -661,7 +698,7 @@ driven by a top register. Every output is a register output.
    * - ``res_col``
      - out
      - 6
-     - column in the strip, 0 to 39
+     - the tile's own column, 0 to 39: image column ``40t + res_col``
    * - ``res_frame``
      - out
      - 1
@@ -782,4 +819,5 @@ corner, with 5% OCV.
      - 3.0 ns
 
 ``pwr_ack``, the resets, ``test_mode`` and ``scan_en`` are asynchronous or
-static and have no budget.
+static and have no budget. The fall of a reset reaches ``hist_ready``,
+``out_valid`` and ``cfg_ack`` within the delays given under Resets.

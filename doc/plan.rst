@@ -207,8 +207,10 @@ Tile pipeline
    accumulators of 19 bits.
 6. Normalize: one reciprocal of ``W`` per pixel and a shared multiplier.
    Results wait in a two-entry buffer and leave as four beats with tags.
-   The first result of a row is released no earlier than 192 cycles after
-   the row starts (see Throughput).
+   The first result of row ``r`` is released no earlier than 192 cycles
+   after the tile starts the row, and so no earlier than 192 cycles after
+   the ``in_row_done`` that completes row ``r + 4`` or the end of the frame
+   (see Throughput).
 7. BIST engine for the six SRAMs.
 
 Register groups that change only on a valid or a load condition take their
