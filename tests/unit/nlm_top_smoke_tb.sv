@@ -437,7 +437,7 @@ module nlm_top_smoke_tb;
     repeat (50) @(posedge cfg_clk);
 
     $display("registers after reset");
-    expect_read(0, 32'hFFFF_FFFF, 32'h4E4C4D01);
+    expect_read(0, 32'hFFFF_FFFF, 32'h4E4C4D02);
     expect_read(1, 32'hFFFF_FFFF, 32'h1);
     expect_read(2, 32'hFFFF_FFFF, 240);
     expect_read(3, 32'hFFFF_FFFF, 2);
