@@ -109,6 +109,7 @@ module nlm_top (
   logic        entry_sof;
   logic        entry_row_done;
   logic        entry_frame_done;
+  logic        entry_close;
   logic [7:0]  entry_mask;
   logic [63:0] entry_data;
   logic [7:0]  entry_row;
@@ -457,6 +458,7 @@ module nlm_top (
     .entry_sof         (entry_sof),
     .entry_row_done    (entry_row_done),
     .entry_frame_done  (entry_frame_done),
+    .entry_close       (entry_close),
     .entry_mask        (entry_mask),
     .entry_data        (entry_data),
     .entry_row         (entry_row),
@@ -500,6 +502,7 @@ module nlm_top (
     .entry_sof         (entry_sof),
     .entry_row_done    (entry_row_done),
     .entry_frame_done  (entry_frame_done),
+    .entry_close       (entry_close),
     .entry_mask        (entry_mask),
     .entry_data        (entry_data),
     .entry_row         (entry_row),

@@ -16,6 +16,7 @@ module nlm_top_dealer #(
   input  logic        entry_sof,
   input  logic        entry_row_done,
   input  logic        entry_frame_done,
+  input  logic        entry_close,
   input  logic [7:0]  entry_mask,
   input  logic [63:0] entry_data,
   input  logic [7:0]  entry_row,
@@ -83,6 +84,8 @@ module nlm_top_dealer #(
   logic                     marker_sent;
   logic                     marker_due;
   logic                     marker_out;
+  logic                     close_owed;
+  logic                     close_due;
 
   // pack and store the entry
   assign entry = {entry_beat, entry_first, entry_last, entry_raw, entry_sof, entry_row_done, entry_frame_done,
@@ -179,12 +182,31 @@ module nlm_top_dealer #(
     end
   end
 
+  // Send the end of a denoised frame that a hist_sof cut short to the tiles
+  // alone, once every entry ahead of the start has left the head, because
+  // the start entry that carries it is read only when its histogram is whole,
+  // which may be never. The start's own marker then has no open frame left
+  // to end.
+  assign close_due = close_owed && !committed && !head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halt) begin
+      close_owed <= 1'b0;
+    end else if (entry_write && entry_close) begin
+      close_owed <= 1'b1;
+    end else if (close_due || (entry_write && entry_commit)) begin
+      close_owed <= 1'b0;
+    end
+  end
+
   assign raw_valid = head_valid && head_raw && (!head_frame_done || marker_sent);
   assign raw_pop = raw_valid && raw_ready;
   assign tile_head = head_valid && !head_raw;
   // While the current frame is raw, the entries not yet whole are raw too,
-  // so only the head and whole entries on their way to it can hold work.
-  assign tile_work = (head_valid ? !head_raw : committed) || (bus_valid != 8'd0) || bus_sof || bus_row_done || bus_frame_done;
+  // so only the head, whole entries on their way to it and an owed frame end
+  // can hold work.
+  assign tile_work = (head_valid ? !head_raw : committed) || close_owed || (bus_valid != 8'd0) || bus_sof || bus_row_done
+                  || bus_frame_done;
 
   // register the broadcast bus at the spine centre
   always_ff @(posedge clk) begin
@@ -198,7 +220,7 @@ module nlm_top_dealer #(
       bus_valid <= beat_out ? head_mask : 8'd0;
       bus_sof <= tile_pop && tiles_on && head_sof;
       bus_row_done <= tile_pop && tiles_on && head_row_done;
-      bus_frame_done <= (tile_pop && tiles_on && head_frame_done) || marker_out;
+      bus_frame_done <= (tile_pop && tiles_on && head_frame_done) || marker_out || (close_due && tiles_on);
       row_sent <= tile_pop && tiles_on && head_row_done;
     end
   end

@@ -22,6 +22,7 @@ module nlm_top_input (
   output logic        entry_sof,
   output logic        entry_row_done,
   output logic        entry_frame_done,
+  output logic        entry_close,
   output logic [7:0]  entry_mask,
   output logic [63:0] entry_data,
   output logic [7:0]  entry_row,
@@ -178,7 +179,9 @@ module nlm_top_input (
   end
 
   // A broken histogram rewinds the buffer to its last whole histogram and
-  // leaves a frame end marker there for the tiles.
+  // leaves a frame end marker there for the tiles. A start that cuts a
+  // denoised frame short is flagged, so that the dealer can end that frame in
+  // the tiles before the start entry is whole.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_write <= 1'b0;
@@ -191,6 +194,7 @@ module nlm_top_input (
       entry_sof <= 1'b0;
       entry_row_done <= 1'b0;
       entry_frame_done <= 1'b0;
+      entry_close <= 1'b0;
       discard <= 1'b0;
     end else begin
       entry_write <= start || take || broken;
@@ -203,6 +207,7 @@ module nlm_top_input (
       entry_sof <= start && !start_raw;
       entry_row_done <= take && row_end && !frame_raw;
       entry_frame_done <= broken || (start && start_raw) || (take && frame_end && !frame_raw);
+      entry_close <= start && frame_open && !frame_raw;
       discard <= in_valid && !start && !take;
     end
   end
