@@ -94,7 +94,10 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=registers",
       "+test=bist",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=power_retry",
+      "+test=status_reset",
+      "+test=frame_end"
     ]
   },
   "spec": "doc/plan.rst",
