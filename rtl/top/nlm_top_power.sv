@@ -61,10 +61,15 @@ module nlm_top_power (
             expiry_reported <= 1'b1;
           end
         end
+        // Wait for pwr_ack to fall before raising pwr_req, because the switch
+        // can answer a withdrawn request late and POWER_WAIT_ON would take
+        // that answer for the new one.
         POWER_OFF: begin
           wait_count <= 16'd0;
           expiry_reported <= 1'b0;
-          if (target_on) begin
+          if (target_on && rail_on) begin
+            state <= POWER_WAIT_OFF;
+          end else if (target_on) begin
             pwr_request <= 1'b1;
             state <= POWER_WAIT_ON;
           end
