@@ -105,7 +105,7 @@ reason = "board switch acknowledge, a level held until pwr_req changes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_configured", "u_bist.done", "tiles_on_status", "bist_busy_status", "u_input.frame_raw", "u_power.command_on", "u_power.command_request", "u_sequencer.command_ack", "u_sequencer.command_result"]
+from = ["core_configured", "u_bist.done", "tiles_on_status", "bist_busy_status", "u_input.frame_raw", "u_power.command_on", "u_power.command_request", "u_sequencer.command_ack", "u_sequencer.command_result", "u_core_alive_sync.stage2"]
 reason = "single-bit levels between clk_core and cfg_clk, each held until the other side answers or for many cycles of the receiving clock"
 
 [[crossing]]

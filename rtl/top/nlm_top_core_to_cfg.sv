@@ -25,6 +25,8 @@ module nlm_top_core_to_cfg (
   logic        ack_toggle;
   logic        idle;
   logic        start;
+  logic        core_alive_seen;
+  logic        cfg_was_alive;
 
   nlm_sync2 u_ack_sync (
     .clk     (clk_core),
@@ -35,28 +37,46 @@ module nlm_top_core_to_cfg (
   assign idle = ack_seen == request_toggle;
   assign start = cfg_alive && !busy && idle && (pending_events != 3'd0 || pending_result);
 
-  // Events keep collecting while the register port is in reset, so that
-  // an abort caused by that reset still reaches STATUS.
+  // register port's view of the core reset
+  nlm_sync2 u_core_alive_seen_sync (
+    .clk     (clk_core),
+    .async_in(core_alive),
+    .sync_out(core_alive_seen)
+  );
+
+  // start of rst_cfg_n
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    cfg_was_alive <= cfg_alive;
+  end
+
+  // Clear the events only when the register port has seen both resets at
+  // once, as at power-on, so that rst_core_n alone keeps them. The core's
+  // own view would also count a core reset in the two cfg_clk cycles after
+  // rst_cfg_n ends, and lose the abort that rst_cfg_n caused. Events taken
+  // before rst_cfg_n are dropped at its start.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n && !cfg_alive && !core_alive_seen) begin
       pending_events <= 3'd0;
-    end else if (start) begin
+    end else if (start || (cfg_was_alive && !cfg_alive)) begin
       pending_events <= event_in;
     end else begin
       pending_events <= pending_events | event_in;
     end
   end
 
-  // send one word at a time
+  // Reset the send side with the register port alone, so that a word in
+  // flight is finished through rst_core_n and both toggles restart together.
+  // A delivery that the BIST control misses in its reset is held until the
+  // reset ends.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n || !cfg_alive) begin
+    if (!cfg_alive) begin
       pending_result <= 1'b0;
       request_toggle <= 1'b0;
       busy <= 1'b0;
       busy_result <= 1'b0;
       result_delivered <= 1'b0;
     end else begin
-      result_delivered <= 1'b0;
+      result_delivered <= (result_delivered && !core_rst_n) || (busy && idle && busy_result);
       if (start) begin
         pending_result <= result_valid;
         request_toggle <= !request_toggle;
@@ -66,7 +86,6 @@ module nlm_top_core_to_cfg (
         pending_result <= pending_result || result_valid;
         if (busy && idle) begin
           busy <= 1'b0;
-          result_delivered <= busy_result;
         end
       end
     end
@@ -78,7 +97,7 @@ module nlm_top_core_to_cfg (
     end
   end
 
-  // receive side
+  // receive side, reset with its own domain alone
   nlm_sync2 u_request_sync (
     .clk     (cfg_clk),
     .async_in(request_toggle),
@@ -86,7 +105,7 @@ module nlm_top_core_to_cfg (
   );
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n || !core_alive) begin
+    if (!cfg_rst_n) begin
       ack_toggle <= 1'b0;
       event_set <= 3'd0;
     end else begin
@@ -98,7 +117,7 @@ module nlm_top_core_to_cfg (
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       fail <= 48'd0;
-    end else if (core_alive && request_seen != ack_toggle && word_held[51]) begin
+    end else if (request_seen != ack_toggle && word_held[51]) begin
       fail <= word_held[50:3];
     end
   end
