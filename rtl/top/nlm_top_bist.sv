@@ -56,10 +56,6 @@ module nlm_top_bist (
       result_valid <= 1'b0;
       case (state)
         BIST_IDLE: begin
-          // result of a run that rst_core_n ended while it was reported
-          if (result_delivered) begin
-            done <= 1'b1;
-          end
           if (start_request && !tiles_on) begin
             refused <= 1'b1;
           end else if (start_request) begin

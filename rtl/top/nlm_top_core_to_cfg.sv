@@ -66,8 +66,6 @@ module nlm_top_core_to_cfg (
 
   // Reset the send side with the register port alone, so that a word in
   // flight is finished through rst_core_n and both toggles restart together.
-  // A delivery that the BIST control misses in its reset is held until the
-  // reset ends.
   always_ff @(posedge clk_core) begin
     if (!cfg_alive) begin
       pending_result <= 1'b0;
@@ -76,7 +74,7 @@ module nlm_top_core_to_cfg (
       busy_result <= 1'b0;
       result_delivered <= 1'b0;
     end else begin
-      result_delivered <= (result_delivered && !core_rst_n) || (busy && idle && busy_result);
+      result_delivered <= 1'b0;
       if (start) begin
         pending_result <= result_valid;
         request_toggle <= !request_toggle;
@@ -86,6 +84,7 @@ module nlm_top_core_to_cfg (
         pending_result <= pending_result || result_valid;
         if (busy && idle) begin
           busy <= 1'b0;
+          result_delivered <= busy_result;
         end
       end
     end
