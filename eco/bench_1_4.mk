@@ -85,14 +85,26 @@ NLM_TOP_CASE_NO_SET         := tests/cases/eco1_bad_addr_no_set/rtl.patch
 NLM_TOP_CASE_LISTED_SET     := tests/cases/eco1_bad_addr_listed_set/rtl.patch
 NLM_TOP_CASE_NO_SET_LINE     = 'ERROR STATUS.BAD_ADDR reads 0 after the (read|write) of address [0-9]+. expected 1'
 NLM_TOP_CASE_LISTED_SET_LINE = 'ERROR STATUS.BAD_ADDR reads 1 after the (read|write) of address 7. expected 0'
-NLM_TOP_CASES := no_set listed_set
+
+# The RTL as it stood before each of release 1.4's three mends
+NLM_TOP_CASE_POWER_RETRY      := tests/cases/top_power_retry/rtl.patch
+NLM_TOP_CASE_STATUS_RESET     := tests/cases/top_status_reset/rtl.patch
+NLM_TOP_CASE_FRAME_END        := tests/cases/top_frame_end/rtl.patch
+NLM_TOP_CASE_POWER_RETRY_LINE  = 'ERROR pwr_req rose at [0-9]+ ns with pwr_ack still 1'
+NLM_TOP_CASE_STATUS_RESET_LINE = 'ERROR STATUS.DISCARD reads 0' 'ERROR STATUS.OUT_ABORT reads 0'
+NLM_TOP_CASE_FRAME_END_LINE    = 'ERROR frame [0-9]+ .*ended by the next frame.s hist_sof beat alone' 'ERROR pwr_req still 1'
+NLM_TOP_CASES := no_set listed_set power_retry status_reset frame_end
 
 .PHONY: nlm_top-bench-cases
-nlm_top-bench-cases: nlm_top-bench-src $(NLM_TOP_CASE_NO_SET) $(NLM_TOP_CASE_LISTED_SET)
+nlm_top-bench-cases: nlm_top-bench-src $(NLM_TOP_CASE_NO_SET) $(NLM_TOP_CASE_LISTED_SET) $(NLM_TOP_CASE_POWER_RETRY) \
+		$(NLM_TOP_CASE_STATUS_RESET) $(NLM_TOP_CASE_FRAME_END)
 	@mkdir -p $(NLM_TOP_BENCH_CASES)
 	@rm -f $(NLM_TOP_BENCH_CASES)/missed
 	$(call nlm_top_bench_case,no_set,$(NLM_TOP_CASE_NO_SET),+test=registers,$(NLM_TOP_CASE_NO_SET_LINE))
 	$(call nlm_top_bench_case,listed_set,$(NLM_TOP_CASE_LISTED_SET),+test=registers,$(NLM_TOP_CASE_LISTED_SET_LINE))
+	$(call nlm_top_bench_case,power_retry,$(NLM_TOP_CASE_POWER_RETRY),+test=power_retry,$(NLM_TOP_CASE_POWER_RETRY_LINE))
+	$(call nlm_top_bench_case,status_reset,$(NLM_TOP_CASE_STATUS_RESET),+test=status_reset,$(NLM_TOP_CASE_STATUS_RESET_LINE))
+	$(call nlm_top_bench_case,frame_end,$(NLM_TOP_CASE_FRAME_END),+test=frame_end,$(NLM_TOP_CASE_FRAME_END_LINE))
 	@if [ -f $(NLM_TOP_BENCH_CASES)/missed ]; then \
 		echo "bench cases: FAIL, not refused for their reason: $$(sort -u $(NLM_TOP_BENCH_CASES)/missed | xargs)"; exit 1; \
 	fi
