@@ -292,8 +292,11 @@ interface page, Resets).
 
 The minimum lengths cover the reset synchronizer, two edges of the slowest
 clock that must see the reset (``cfg_clk`` for ``rst_core_n`` and
-``rst_cfg_n``) and the synchronizer that tells the other domain. After ``rst_cfg_n`` the
-block starts in bypass: frames are forwarded raw, and the tile rail stays
+``rst_cfg_n``) and the synchronizer that tells the other domain. At
+power-on, assert ``rst_core_n`` before ``rst_cfg_n`` ends: the crossing that
+carries the core's events to ``STATUS`` is cleared only while the register
+port sees both resets at once, because ``rst_core_n`` alone must keep them.
+After ``rst_cfg_n`` the block starts in bypass: frames are forwarded raw, and the tile rail stays
 off until you write ``BYPASS`` = 0. After any reset ``hist_ready`` stays low
 until the configuration has reached the core.
 
@@ -409,6 +412,10 @@ except when a power-up times out. The switch must meet these rules:
 * At least 100 ns pass from the fall of ``pwr_req`` until VDD_NLM drops below
   its operating range. After ``rst_cfg_n``, ``pwr_req`` can fall a few
   ``clk_core`` cycles before the core has closed the clamps.
+* A switch that answers a withdrawn request late must lower ``pwr_ack`` again
+  on its own. The design waits for that fall before it raises ``pwr_req``
+  again, but it cannot tell a late answer that rises within two ``cfg_clk``
+  cycles before its new ``pwr_req`` from the answer to that request.
 
 Power-up runs when you write ``CTRL.BYPASS`` = 0 with the rail off:
 
@@ -453,6 +460,10 @@ ever. A wait times out on its (``PWR_TIMEOUT`` + 1)th ``cfg_clk`` edge if
        ``pwr_ack`` has fallen.
    * - after ``rst_cfg_n`` with ``pwr_ack`` at 1
      - as for power-down
+   * - power-up with ``pwr_ack`` at 1, a late answer to a withdrawn request
+     - ``pwr_req`` stays 0 while the design waits for ``pwr_ack`` to fall,
+       as for power-down. It then rises, and the tiles start on the answer
+       to it.
    * - any wait with ``PWR_TIMEOUT`` = 0
      - The design waits for ever. A power-up that is never answered leaves
        ``pwr_req`` at 1 and the frames raw.

@@ -544,7 +544,10 @@ Power-up runs when ``BYPASS`` is written 0 with the rail off:
 A wait times out on its (``PWR_TIMEOUT`` + 1)th ``cfg_clk`` edge if
 ``STATUS.RAIL_ON`` has not changed by then. If ``pwr_ack`` has not risen by
 then, ``pwr_req`` falls, ``CTRL.BYPASS`` returns to 1 and
-``STATUS.PWR_TIMEOUT`` is set.
+``STATUS.PWR_TIMEOUT`` is set. The switch can still answer the withdrawn
+request later. A power-up that starts while ``pwr_ack`` is 1 first waits for
+it to fall, as a power-down does (step 3 below), and only then raises
+``pwr_req``. The tiles start on the answer to that new request.
 
 Power-down runs when ``BYPASS`` is written 1 with the tiles on:
 
@@ -579,7 +582,10 @@ synchronously.
        four ``cfg_clk`` cycles, sends the configuration again after it ends,
        and starts the tiles again if the rail is on and ``BYPASS`` is 0. The
        input discards beats until the next ``hist_sof``. ``out_frame``
-       restarts at 0. A histogram being sent on ``out_`` is cut short.
+       restarts at 0. A histogram being sent on ``out_`` is cut short. Every
+       event that the core has already taken still reaches the sticky bits
+       of ``STATUS``, and a BIST result on its way still reaches
+       ``BIST_FAIL0`` and ``BIST_FAIL1``, with ``BIST_DONE`` left at 0.
    * - ``rst_cfg_n``
      - 40 ns
      - Resets every register to its reset value, so ``BYPASS`` is 1 and
@@ -758,7 +764,10 @@ The markers ``in_sof``, ``in_row_done`` and ``in_frame_done`` go to all tiles
 whatever ``in_valid`` says, and can come with a beat or alone. Within one
 cycle they act in this order: ``in_sof`` ends any open frame and starts a new
 one, then the beat is taken, then ``in_row_done`` completes the open row,
-then ``in_frame_done`` ends the frame. A row that has not been completed by
+then ``in_frame_done`` ends the frame. An ``in_frame_done`` while no frame is
+open has no effect. When a ``hist_sof`` ends a denoised frame early, the top
+sends ``in_frame_done`` alone as soon as every histogram of that frame has
+been dealt, without waiting for the next histogram to be whole. A row that has not been completed by
 ``in_row_done`` when its frame ends is dropped.
 
 Tile result transfer
