@@ -188,13 +188,13 @@ nlm_top-scan-shift-case: $(NLM_TOP_FINAL)/nlm_top.odb $(BUILD_DIR)/nlm_tile/eco/
 	$(call nlm_top_scan_case,pwr_req,FAIL. 0 of [0-9]* scan bits wrong on 0 outputs. [1-9][0-9]* of [0-9]* pwr_req)
 
 # BIST of all 48 SRAMs through the bench, on the routed top with the routed
-# tile in all eight tiles and the project's SRAM models. The bench and the
-# models come from NLM_TOP_BIST_SRC, a folder laid out as the checkout.
+# tile in all eight tiles and the project's SRAM models. The bench is the
+# patched copy that make nlm_top-bench-src writes under NLM_TOP_BIST_SRC.
 NLM_TOP_BIST_OUT    := $(NLM_TOP_OUT)/bist_netlist
-NLM_TOP_BIST_SRC    := .
-NLM_TOP_BIST_BENCH  := $(addprefix $(NLM_TOP_BIST_SRC)/,model/nlm_model_pkg.sv tb/models/nlm_sram_fault_pkg.sv \
-                       tb/nlm_tb_pkg.sv tb/nlm_tb.sv) scripts/bist_netlist_watch.sv
-NLM_TOP_BIST_MODELS := $(wildcard $(NLM_TOP_BIST_SRC)/tb/models/*.sv)
+NLM_TOP_BIST_SRC    := $(NLM_TOP_OUT)/src
+NLM_TOP_BIST_BENCH  := model/nlm_model_pkg.sv tb/models/nlm_sram_fault_pkg.sv \
+                       $(addprefix $(NLM_TOP_BIST_SRC)/,tb/nlm_tb_pkg.sv tb/nlm_tb.sv) scripts/bist_netlist_watch.sv
+NLM_TOP_BIST_MODELS := $(wildcard tb/models/*.sv)
 NLM_TOP_BIST_ARGS    = $(addprefix --bench ,$(NLM_TOP_BIST_BENCH)) $(addprefix --model ,$(NLM_TOP_BIST_MODELS)) \
 	--plusarg +test=bist --plusarg +period_ns=1.0
 
@@ -220,7 +220,7 @@ endef
 
 .PHONY: nlm_top-bist-netlist nlm_top-bist-netlist-case
 
-nlm_top-bist-netlist: $(NLM_TOP_FINAL)/nlm_top.v $(NLM_TOP_SCAN_TILE)
+nlm_top-bist-netlist: $(NLM_TOP_FINAL)/nlm_top.v $(NLM_TOP_SCAN_TILE) nlm_top-bench-src
 	$(call nlm_top_bist_run,$(NLM_TOP_SCAN_TILE),$(NLM_TOP_BIST_OUT))
 	@grep -qx 'bist netlist: PASS' $(NLM_TOP_BIST_OUT)/result
 
@@ -244,6 +244,6 @@ endef
 
 # A write bit of a histogram SRAM tied low in every tile, and a read bit of a
 # signature SRAM, cut from the SRAM and tied low
-nlm_top-bist-netlist-case: $(NLM_TOP_FINAL)/nlm_top.v $(NLM_TOP_SCAN_TILE)
+nlm_top-bist-netlist-case: $(NLM_TOP_FINAL)/nlm_top.v $(NLM_TOP_SCAN_TILE) nlm_top-bench-src
 	$(call nlm_top_bist_case,write,--instance g_hist[2].u_bank.u_mem --pin wd_in --bit 37,BIST_FAIL0 reads 04104104)
 	$(call nlm_top_bist_case,read,--instance g_sig[1].u_bank.u_mem --pin rd_out --bit 5,BIST_FAIL0 reads 20820820)
