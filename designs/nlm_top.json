@@ -86,18 +86,15 @@
       "+test=workload",
       "+test=frames",
       "+test=edges",
-      "+test=framing",
+      "+test=framing +then=frame_end",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=bypass",
-      "+test=power",
+      "+test=power +then=power_retry",
       "+test=resets +verilator+rand+reset+2",
       "+test=registers",
       "+test=bist",
-      "+test=passthrough",
-      "+test=power_retry",
-      "+test=status_reset",
-      "+test=frame_end"
+      "+test=passthrough +then=status_reset"
     ]
   },
   "spec": "doc/plan.rst",

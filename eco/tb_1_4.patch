@@ -1,9 +1,10 @@
 Release 1.4 testbench change: tests power_retry, status_reset and frame_end, for a power-up retried while a late pwr_ack
 is still 1, sticky events and the BIST result across rst_core_n, and the last rows of a denoised frame that a hist_sof ends.
+Run a test with +then=NAME after another in the same run, from the state after power-on.
 
 --- a/tb/nlm_tb.sv
 +++ b/tb/nlm_tb.sv
-@@ -1841,6 +1841,523 @@
+@@ -1841,6 +1841,537 @@
      progress("capture mode");
    endtask
  
@@ -464,6 +465,20 @@ is still 1, sticky events and the BIST result across rst_core_n, and the last ro
 +    end
 +  endtask
 +
++  // Drain the first test's results, turn the rail off and reset both domains, so that the next
++  // test starts as after power-on
++  string next_test_name;
++
++  task automatic restart_for_next_test();
++    drain();
++    cfg_reset_pulse();
++    wait_status(ST_RAIL_ON, 1'b0);
++    wait_status(ST_PWR_BUSY, 1'b0);
++    core_reset_pulse();
++    drain();
++    $display("[%0t] %s: done, design reset for %s", $time, test_name, next_test_name);
++  endtask
++
 +  // Denoised frames ended by the next frame's first beats, by a raw frame, and by their last row
 +  task automatic test_frame_end();
 +    hist_t head;
@@ -527,7 +542,7 @@ is still 1, sticky events and the BIST result across rst_core_n, and the last ro
    real watchdog_ns;
    int test_id = -1;
    bit test_done = 0;
-@@ -1956,6 +2473,9 @@
+@@ -1956,13 +2487,58 @@
        "registers": test_id = 8;
        "bist": test_id = 9;
        "passthrough": test_id = 10;
@@ -537,7 +552,26 @@ is still 1, sticky events and the BIST result across rst_core_n, and the last ro
        default: begin
          fail($sformatf("unknown test %s", test_name));
          test_done = 1;
-@@ -1965,4 +2485,29 @@
+       end
+     endcase
+     wait (test_done);
++
++    // A second test in the same run, from the state after power-on
++    if ($value$plusargs("then=%s", next_test_name)) begin
++      restart_for_next_test();
++      test_name = {test_name, "+", next_test_name};
++      test_done = 0;
++      case (next_test_name)
++        "power_retry": test_id = 11;
++        "status_reset": test_id = 12;
++        "frame_end": test_id = 13;
++        default: begin
++          fail($sformatf("unknown test %s after the first", next_test_name));
++          test_done = 1;
++        end
++      endcase
++      wait (test_done);
++    end
      finish_run();
    end
  
