@@ -1144,13 +1144,13 @@ used; a run on work that was committed later names the commit that holds it.
      - SIGNOFF PASS at both levels with ``--release``, records matched (16 and 17 figures); every own script passed; 1 h 16 min; not the release run
      - ``eco_1.rst``
    * - signoff-clean-7
-     - release 1.3's ``make signoff`` with the release bars on a fresh clone with an empty build (tile and ECO'd top), started 14:16:57 on 2026-12-25
+     - release 1.3's ``make signoff`` with the release bars on a fresh clone with an empty build (tile and ECO'd top), then ``make nlm_top_eco1-handoff`` and its case
      - 40bbd3e
      - GDS, ECO, sign-off, own scripts, hand-off
-     - running
-     -
-     -
-     -
-     -
-     -
+     - +70.0 tile, +62.7 top
+     - 0
+     - +9.8 tile, +6.2 top
+     - n/a
+     - 0 judged markers at both levels
+     - SIGNOFF PASS at both levels with ``--release``, records matched (16 and 17 figures); every own script passed; 1 h 54 min; hand-off views from the ECO's database built and read back, four bad views refused
      - ``release_1_3.rst``
