@@ -705,11 +705,11 @@ the peak load and every static drop figure on this page.
 Release 1.3
 -----------
 
-Release 1.3 changes the register port alone, as a functional ECO of
-release 1.2's routed top. It is not yet released: its ECO configuration
-``nlm_top_eco1`` passed sign-off on its final database (run eco1-rec-1,
-``runs/eco_1.rst``), and the one clean ``make signoff`` with the release bars
-that makes it a release is still to run.
+Release 1.3 (commit 40bbd3e) changes the register port alone, as a
+functional ECO of release 1.2's routed top. It was signed off with the
+release bars by one clean ``make signoff`` at that commit (run
+signoff-clean-7): the tile with 29 checks and the ECO'd top
+(``nlm_top_eco1``) with 31, both records matched.
 
 .. list-table::
    :header-rows: 1
@@ -733,13 +733,14 @@ tile's views are release 1.1's. The top's views come from the ECO's
 database, ``build/nlm_top_eco1/functional_eco/nlm_top.odb``, its GDS
 ``build/nlm_top_eco1/final/nlm_top.gds`` and sign-off's extraction of it
 (``build/signoff/nlm_top_eco1/parasitics``): ``make nlm_top_eco1-handoff``
-writes them, under the same file names, to
-``build/handoff_nlm_top_eco1/``. The ECO added 39 cells and removed 14 in
+at 40bbd3e writes them, under the same file names, to
+``build/handoff_nlm_top_eco1/``, and did so from signoff-clean-7. The ECO added 39 cells and removed 14 in
 the register port's corner of the spine and rerouted 612 nets; because
 release 1.2 placed no spare cells, the base layers change where the new
-cells stand. In eco1-rec-1 the ECO'd top has setup +62.7 ps at SS and hold
-+6.2 ps at FF in every mode, flat timing +25.3 and +7.3 ps, the same static
-drop as release 1.2, and 0.04% more power in the top's own logic.
+cells stand. In signoff-clean-7 the ECO'd top has setup +62.7 ps at SS
+and hold +6.2 ps at FF in every mode, flat timing +25.3 and +7.3 ps, the
+same static drop as release 1.2, and 0.04% more power in the top's own
+logic.
 
 Sign-off status
 ---------------
