@@ -53,8 +53,8 @@
       "rtl/top/nlm_top.sv",
       "model/nlm_model_pkg.sv",
       "tb/models/nlm_sram_fault_pkg.sv",
-      "tb/nlm_tb_pkg.sv",
-      "tb/nlm_tb.sv"
+      "build/nlm_top/src/tb/nlm_tb_pkg.sv",
+      "build/nlm_top/src/tb/nlm_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -65,15 +65,15 @@
       "+test=workload",
       "+test=frames",
       "+test=edges",
-      "+test=framing",
+      "+test=framing +then=frame_end",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=bypass",
-      "+test=power",
+      "+test=power +then=power_retry",
       "+test=resets +verilator+rand+reset+2",
       "+test=registers",
       "+test=bist",
-      "+test=passthrough"
+      "+test=passthrough +then=status_reset"
     ]
   },
   "spec": "doc/plan.rst",
