@@ -4,7 +4,7 @@ Run a test with +then=NAME after another in the same run, from the state after p
 
 --- a/tb/nlm_tb.sv
 +++ b/tb/nlm_tb.sv
-@@ -1841,6 +1841,537 @@
+@@ -1841,6 +1841,550 @@
      progress("capture mode");
    endtask
  
@@ -537,12 +537,25 @@ Run a test with +then=NAME after another in the same run, from the state after p
 +    frame = scoreboard.last_frame();
 +    expect_frame_results(frame, frame.row_last_cycle[5], "its last row");
 +    drain();
++
++    // Frames ended by the next frame's hist_sof while out_ready is low, so that the spine buffer still
++    // holds the frame's last entries when the next frame's first histogram is whole and the end travels
++    // with that frame's in_sof. Five in a row end a frame at every entry of the tiles' frame tables.
++    set_rows(240);
++    for (int i = 0; i < 5; i++) begin
++      queue_frame(6, SCENE_NATURAL);
++      wait_rows(5);
++      sink_low_left = 3000;
++    end
++    queue_frame(6, SCENE_NATURAL);
++    drain();
++    progress("five frames ended by hist_sof behind a full spine buffer");
 +  endtask
 +
    real watchdog_ns;
    int test_id = -1;
    bit test_done = 0;
-@@ -1956,13 +2487,58 @@
+@@ -1956,13 +2500,58 @@
        "registers": test_id = 8;
        "bist": test_id = 9;
        "passthrough": test_id = 10;
