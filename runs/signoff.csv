@@ -15,19 +15,19 @@ nlm_tile,timed_endpoints,55728
 nlm_tile,wire_length_um,282982
 nlm_top,bench_burst_cycles_per_histogram,4
 nlm_top,bench_tile_cycles_per_histogram,32
-nlm_top,cell_area_um2,2935.8
+nlm_top,cell_area_um2,2931.28
 nlm_top,core_area_um2,243447
 nlm_top,die_area_um2,243822
 nlm_top,excepted_endpoints,2384
 nlm_top,exceptions,15
-nlm_top,hold_slack_ns,0.005691
+nlm_top,hold_slack_ns,0.006771
 nlm_top,max_delays_ns,12.25
 nlm_top,period_ns,1
-nlm_top,power_mw,247.048
-nlm_top,setup_slack_ns,0.05965
-nlm_top,synth_cells,14390
-nlm_top,timed_endpoints,38285
-nlm_top,wire_length_um,570337
+nlm_top,power_mw,247.148
+nlm_top,setup_slack_ns,0.060435
+nlm_top,synth_cells,14406
+nlm_top,timed_endpoints,38327
+nlm_top,wire_length_um,578858
 nlm_top_eco1,bench_burst_cycles_per_histogram,4
 nlm_top_eco1,bench_tile_cycles_per_histogram,32
 nlm_top_eco1,cell_area_um2,2938.32
