@@ -208,28 +208,35 @@ run at 10 ns.
      - south, middle
      - 1.0
      - 30
-     - 0.551 / 0.414 / 0.335
-     - 31
+     - 0.531 / 0.405 / 0.333
+     - 20
    * - ``clk_isp``
      - west
      - 1.25
      - 37.5
-     - 0.473 / 0.361 / 0.296
-     - 17
+     - 0.491 / 0.380 / 0.315
+     - 7
    * - ``cfg_clk``
      - south
      - 10
      - 300
-     - 0.244 / 0.184 / 0.149
-     - 4
+     - 0.269 / 0.207 / 0.171
+     - 10
 
 The hold uncertainty is 8 ps on every clock.
+
+The insertion delay is the mean clock arrival at the top's port registers,
+which is the reference of every port budget. It was measured by sign-off's
+clock check of release 1.4's routed top (run top-rec-5), and the last column
+gives the largest distance of a port register from that mean over the three
+corners and every mode. ``clk_core`` reaches each tile through a clock gate
+of its own in the top, and the tile's own tree follows.
 
 No crosstalk is analysed in this block. Sign-off has no crosstalk delay or
 noise analysis, the top's flow turns the layout tool's crosstalk repair
 off, and from release 1.2 the top's hold repair stops at its margin. Judge
-crosstalk in your own analysis against the margins of release 1.2's clean
-run (signoff-clean-6), every mode included:
+crosstalk in your own analysis against the margins of release 1.4's record
+run (top-rec-5), every mode included:
 
 .. list-table::
    :header-rows: 1
@@ -241,18 +248,11 @@ run (signoff-clean-6), every mode included:
      - +70.0 ps
      - +9.8 ps
    * - ``nlm_top``, tiles by their views
-     - +59.6 ps
-     - +5.7 ps
+     - +60.4 ps
+     - +6.8 ps
    * - flat, top with the tiles' netlists
      - +25.3 ps (capture)
-     - +7.0 ps
- The insertion delay is the mean
-clock arrival at the top's port registers, which is the reference of every
-port budget. It was measured by sign-off's clock check of run signoff-top-3
-on the routed top, and the last column gives the largest distance of a port
-register from that mean over the three corners. ``clk_core`` reaches each
-tile through a clock gate of its own in the top, and the tile's own tree
-follows.
+     - +7.1 ps
 
 Resets
 ------
@@ -395,7 +395,10 @@ run's of runs tile-whole-1-1 and top-whole-1-1 on the same layouts. Release
 changes only the top's layout: in its clean run signoff-clean-6 the top
 draws 247.0 mW over the window, 15.8 mW of it in the top's own logic, and
 the static drop is 0.99% on VDD, 1.35% on VDD_NLM and 1.57% on VSS. Release
-1.2 changes no port, pin, budget, constraint or view format.
+1.2 changes no port, pin, budget, constraint or view format. Release 1.4
+(7eacf15) lays the top out anew: in its record run top-rec-5 the top draws
+247.1 mW over the window, 15.9 mW of it in the top's own logic, and the
+static drop is 0.90% on VDD, 1.35% on VDD_NLM and 1.57% on VSS.
 
 Power sequence
 --------------
@@ -527,7 +530,7 @@ reset synchronizers and the two-flop synchronizers stay off the chains.
      - ``scan_in[11:8]``
      - ``scan_out[67:64]``
      - ``clk_core``
-     - 733 to 734
+     - 734 (733 to 734 in releases 1.0 to 1.3)
    * - top, 1 chain
      - ``scan_in[12]``
      - ``scan_out[68]``
@@ -537,12 +540,14 @@ reset synchronizers and the two-flop synchronizers stay off the chains.
      - ``scan_in[13]``
      - ``scan_out[69]``
      - ``cfg_clk``
-     - 163 (releases 1.0 to 1.2), 164 from release 1.3
+     - 164 (163 in releases 1.0 to 1.2)
 
-From release 1.3 the ``cfg_clk`` chain holds the new ``STATUS.BAD_ADDR`` flop
-after ``u_regfile.frame_rows[4]``, so it is one flop longer and its data
-arrives true at ``scan_out[69]`` instead of inverted. Take the chain order
-of release 1.3 from ``build/nlm_top_eco1/functional_eco/scan_chains.tsv``.
+From release 1.3 the ``cfg_clk`` chain holds the ``STATUS.BAD_ADDR`` flop,
+and from release 1.4 the ``clk_core`` chains hold the three flops of the
+frame end and status mends. Release 1.4 lays the top out anew, so its
+chain order differs from release 1.3's throughout: take it from the routed
+top's ``build/nlm_top/place/scan_chains.tsv``, and release 1.3's from
+``build/nlm_top_eco1/functional_eco/scan_chains.tsv`` at 40bbd3e.
 
 No chain mixes clocks or rails. The eight tiles load the same data from the
 shared inputs, and each unloads on its own outputs. The longest chain holds
@@ -564,10 +569,9 @@ is 3.0 ns in and out on every port, against each chain's clock at 10 ns.
 
 Because the clamps open and the tile clocks start as soon as ``test_mode``
 rises, wait for ``pwr_ack`` to be 1 before the first shift edge. Change a
-reset pin only between patterns. A shift simulation of the routed top with
-the eight routed tiles checked 82,746 bits on the 70 chains, with
-``pwr_req`` at 1 in every sample (the run record Top sign-off on the rebuilt
-grid, Layout).
+reset pin only between patterns. A shift simulation of release 1.4's routed top
+with the eight routed tiles checked 82,742 bits on the 70 chains, with
+``pwr_req`` at 1 in every sample (run top-rec-5).
 
 BIST
 ~~~~
@@ -742,6 +746,44 @@ and hold +6.2 ps at FF in every mode, flat timing +25.3 and +7.3 ps, the
 same static drop as release 1.2, and 0.04% more power in the top's own
 logic.
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of the top and lays the top out anew from
+its RTL, which holds release 1.3's register port change. The tile is
+release 1.1's. These change what you see at the ports, as the interface
+page and this page now say:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 and before
+     - release 1.4
+   * - ``BYPASS`` = 0 written while a late ``pwr_ack`` answers a withdrawn
+       power-up
+     - ``pwr_req`` rises at once and the tiles start on the late answer
+     - ``pwr_req`` waits for ``pwr_ack`` to fall, and the tiles start on the
+       answer to the new request
+   * - a ``STATUS`` event of the core, or a BIST result, on its way to the
+       register port at ``rst_core_n``
+     - lost
+     - kept: the sticky bit is set, ``BIST_FAIL0`` and ``BIST_FAIL1`` take
+       the result, and ``BIST_DONE`` stays 0
+   * - a denoised frame ended by a ``hist_sof``
+     - its last rows leave only once the next frame's first histogram is
+       whole, and a pending power-down waits for that too
+     - its last rows are computed and sent at once, whatever follows on
+       ``hist_``
+   * - top ``clk_core`` scan chains
+     - 733 to 734 flops
+     - 734 flops
+
+``ID`` still reads 0x4E4C4D02, so software cannot tell release 1.4 from
+release 1.3 by it. No port, pin, budget, constraint or view format changes.
+The top's views come from the new layout (``build/nlm_top/eco``), as in
+releases 1.0 to 1.2, and ``make handoff`` writes them to ``build/handoff/``.
+
 Sign-off status
 ---------------
 
@@ -753,24 +795,34 @@ Sign-off status
      - commit
      - verdict
    * - ``nlm_tile``
-     - signoff-clean-6
-     - c9f542b (release 1.2)
-     - signed off with the release bars, 29 checks passed
-   * - ``nlm_top``
-     - signoff-clean-6
-     - c9f542b (release 1.2)
-     - signed off with the release bars, 30 checks passed
+     - signoff-clean-7; top-rec-5
+     - 40bbd3e (release 1.3); 7eacf15 (release 1.4)
+     - signed off with the release bars, 29 checks; passed again in the
+       record run of release 1.4, 28 checks, the record unchanged
+   * - ``nlm_top_eco1`` (release 1.3)
+     - signoff-clean-7
+     - 40bbd3e
+     - signed off with the release bars, 31 checks, records matched
+   * - ``nlm_top`` (release 1.4)
+     - top-rec-5
+     - 7eacf15
+     - SIGNOFF PASS, 29 checks, the record written; not yet run with the
+       release bars on a clean checkout
 
-Both levels passed in one ``make signoff`` on a clean checkout of c9f542b,
-and ``make handoff HANDOFF_RUN=signoff-clean-6`` took every view of the
-table above from that run's layouts and read each one back; its MANIFEST
-names the run and the commit. The views have the same names, ports, pins
-and formats as release 1.1's. The top passed with slack in every mode at
-SS, TT and FF (setup +59.6 ps at SS, hold +5.7 ps at FF) and a static drop
-over the steady window of 0.99% on VDD, 1.35% on VDD_NLM and 1.57% on VSS
+Release 1.3 passed at both levels in one ``make signoff`` with the release
+bars on a clean checkout of 40bbd3e, and ``make nlm_top_eco1-handoff
+HANDOFF_RUN=signoff-clean-7`` took every view of the top from the ECO's
+layout and read each one back; its MANIFEST names the run and the commit.
+Release 1.4 passed at both levels in its record run, ``make signoff`` with
+``--record`` on 7eacf15, with every own script; its views come from ``make
+handoff`` on that build, which has not been run for release 1.4 yet. The
+views of every release have the same names, ports, pins and formats as
+release 1.1's. In top-rec-5 the top passed with slack in every mode at SS,
+TT and FF (setup +60.4 ps at SS, hold +6.8 ps at FF) and a static drop over
+the steady window of 0.90% on VDD, 1.35% on VDD_NLM and 1.57% on VSS
 against its 2.0% bar. The tile is release 1.1's and passed again with setup
 +70.0 ps at SS, hold +9.8 ps at FF and a drop of 0.31%; the windows of its
-drc over the tile's SRAMs were never drawn. Releases 1.1 (17e945f, run
-signoff-clean-5) and 1.0 (27cafac, run signoff-clean-3) stay signed off, and
-their views can still be built from those commits. The release run record
-gives what was and was not run.
+drc over the tile's SRAMs were never drawn. Releases 1.2 (c9f542b, run
+signoff-clean-6), 1.1 (17e945f, run signoff-clean-5) and 1.0 (27cafac, run
+signoff-clean-3) stay signed off, and their views can still be built from
+those commits. The run records give what was and was not run.

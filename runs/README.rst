@@ -1154,3 +1154,25 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers at both levels
      - SIGNOFF PASS at both levels with ``--release``, records matched (16 and 17 figures); every own script passed; 1 h 54 min; hand-off views from the ECO's database built and read back, four bad views refused
      - ``release_1_3.rst``
+   * - top-early-1-4
+     - release 1.4's top before its record, ``signoff run --only lock,design,bench,coverage,mutants -j 3``, beside signoff-clean-7
+     - 4e4e852, f1ee57a
+     - lock, design, bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - at 4e4e852 design failed on 15 bench runs (at most 12), stopped; at f1ee57a, with the new tests folded into 12 runs, all five passed, mutants 28 of 30 and 16 of 20 with release 1.2's six survivors
+     - ``release_1_4.rst``
+   * - top-rec-5
+     - release 1.4, the top laid out anew with the three mends, ``make signoff`` with ``--record`` on its build (both levels, own scripts)
+     - 7eacf15
+     - sign-off, own scripts
+     - +70.0 tile, +60.4 top
+     - 0
+     - +9.8 tile, +6.8 top
+     - n/a
+     - 0 judged markers at both levels
+     - SIGNOFF PASS at both levels, records written (the tile's unchanged); every own script passed; 1 h 21 min
+     - ``release_1_4.rst``
