@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power $settings(power_net) -ground $settings(grou
 # Cell rails on M1 and M2, M5 straps across them, and M6 straps that end
 # at the edges as the tile's supply pins. At 24 rows (6.48 um) a rail
 # segment carries a few microamperes, and each M5 strap under one M6 pitch
-# about a quarter of a milliampere, well inside the 0.8% drop limit.
+# about a quarter of a milliampere, well inside the 0.4% drop limit.
 # The M6 pins also carry the tile's current sideways to the top's M7 straps
 # that lie under a bump, up to 25 um away, so they are as wide as M6 allows
 # (0.544 um) and come every 3.24 um for each net: a third of M6.
