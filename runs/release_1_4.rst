@@ -118,7 +118,10 @@ Run top-rec-5
 ``make signoff THREADS=8 SIGNOFF_FLAGS="--record -j 14"`` on 7eacf15, on the
 build of that layout, from 17:07:32 to 18:28:26 UTC (1 h 21 min). Both
 levels' records were written: the tile's came out unchanged, and the top's
-moves from release 1.2's layout (top-rec-4) to this one.
+moves from release 1.2's layout (top-rec-4) to this one. After 7eacf15 the
+design inputs change only by the record itself, ``signoff/pending``, the
+tools' README and a comment in ``flow/nlm_tile/pdn.tcl`` (the tile's drop
+limit), none of which changes a layout.
 
 .. list-table::
    :header-rows: 1
