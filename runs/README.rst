@@ -1176,3 +1176,25 @@ used; a run on work that was committed later names the commit that holds it.
      - 0 judged markers at both levels
      - SIGNOFF PASS at both levels, records written (the tile's unchanged); every own script passed; 1 h 21 min
      - ``release_1_4.rst``
+   * - ci-7
+     - CI (``.ci/run``) on a fresh clone, with ``CI=true``; the tile's lock, design, bench, coverage and mutants in the background beside the top's, a third of the cores each
+     - 2512087
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 steps passed, 0 failed, in 22 min 38 s; the top's mutant draw 1,347 s, the tile's background run done after 681 s of mutants, the foreground after 9 min 42 s
+     - ``release_1_4.rst``
+   * - ci-8
+     - CI as ci-7, with seven fifteenths of the cores for the top's draw, four for the tile's and four for the foreground
+     - 534102d
+     - CI
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 steps passed, 0 failed, in 17 min 13 s; mutant draws 1,027 s (top) and 808 s (tile)
+     - ``release_1_4.rst``

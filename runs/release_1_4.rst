@@ -230,6 +230,19 @@ Against release 1.3
      - 12, 39.6 s
      - 12, 75.0 s
 
+CI
+--
+
+CI now runs the tile's lock, design, bench, coverage and mutants in the
+background beside the top's. With a third of the cores each, ci-7
+(2512087) passed in 22 min 38 s, over the 20-minute aim: the foreground
+steps ended after 9 min 42 s and the tile's run after its 681 s draw, but
+the top's draw took 1,347 s, since its bench runs now take 75 s in all.
+With seven fifteenths of the cores for the top's draw, four for the tile's
+and four for the foreground, ci-8 (534102d) passed in 17 min 13 s, the
+tile's run ending last (draws of 1,027 s for the top and 808 s for the
+tile).
+
 What was not run or stays open
 ------------------------------
 
