@@ -814,8 +814,9 @@ bars on a clean checkout of 40bbd3e, and ``make nlm_top_eco1-handoff
 HANDOFF_RUN=signoff-clean-7`` took every view of the top from the ECO's
 layout and read each one back; its MANIFEST names the run and the commit.
 Release 1.4 passed at both levels in its record run, ``make signoff`` with
-``--record`` on 7eacf15, with every own script; its views come from ``make
-handoff`` on that build, which has not been run for release 1.4 yet. The
+``--record`` on 7eacf15, with every own script, and ``make handoff
+HANDOFF_RUN=top-rec-5`` took its views from that build and read each one
+back. The
 views of every release have the same names, ports, pins and formats as
 release 1.1's. In top-rec-5 the top passed with slack in every mode at SS,
 TT and FF (setup +60.4 ps at SS, hold +6.8 ps at FF) and a static drop over

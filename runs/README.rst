@@ -1174,7 +1174,7 @@ used; a run on work that was committed later names the commit that holds it.
      - +9.8 tile, +6.8 top
      - n/a
      - 0 judged markers at both levels
-     - SIGNOFF PASS at both levels, records written (the tile's unchanged); every own script passed; 1 h 21 min
+     - SIGNOFF PASS at both levels, records written (the tile's unchanged); every own script passed; 1 h 21 min; ``make handoff`` built and read back every view, four bad views refused
      - ``release_1_4.rst``
    * - ci-7
      - CI (``.ci/run``) on a fresh clone, with ``CI=true``; the tile's lock, design, bench, coverage and mutants in the background beside the top's, a third of the cores each

@@ -230,6 +230,17 @@ Against release 1.3
      - 12, 39.6 s
      - 12, 75.0 s
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=top-rec-5`` on the same build, at 19:13 UTC,
+built every view of both levels and read each one back; the MANIFEST
+names the run, commit 27054b2 with a clean tree (the design inputs of
+7eacf15, see above), and both PASS reports without the release bars, each
+layout the same file that sign-off read. ``make handoff-case`` refused all
+four bad views (truncated, unpowered and outside abstracts, a SPEF with a
+net missing).
+
 CI
 --
 
@@ -247,8 +258,7 @@ What was not run or stays open
 ------------------------------
 
 * No clean ``make signoff`` with the release bars has been run on release
-  1.4, and ``make handoff`` has not been run on its build; release 1.3 stays
-  the release signed off with the release bars.
+  1.4, so release 1.3 stays the release signed off with the release bars.
 * ``ID`` reads 0x4E4C4D02 as in release 1.3, so software cannot tell the two
   apart by it.
 * A late ``pwr_ack`` that rises within the two ``cfg_clk`` cycles of its
