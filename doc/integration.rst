@@ -292,13 +292,12 @@ interface page, Resets).
 
 The minimum lengths cover the reset synchronizer, two edges of the slowest
 clock that must see the reset (``cfg_clk`` for ``rst_core_n`` and
-``rst_cfg_n``) and the synchronizer that tells the other domain. At
-power-on, assert ``rst_core_n`` before ``rst_cfg_n`` ends: the crossing that
-carries the core's events to ``STATUS`` is cleared only while the register
-port sees both resets at once, because ``rst_core_n`` alone must keep them.
-After ``rst_cfg_n`` the block starts in bypass: frames are forwarded raw, and the tile rail stays
-off until you write ``BYPASS`` = 0. After any reset ``hist_ready`` stays low
-until the configuration has reached the core.
+``rst_cfg_n``) and the synchronizer that tells the other domain. What the
+two resets do together, and their order at power-on, are on the interface
+page (Resets). After ``rst_cfg_n`` the block starts in bypass: frames are
+forwarded raw, and the tile rail stays off until you write ``BYPASS`` = 0.
+After any reset ``hist_ready`` stays low until the configuration has reached
+the core.
 
 Supplies and bumps
 ------------------
@@ -406,8 +405,8 @@ Power sequence
 VDD_NLM is switched on the board, under a four-phase handshake. ``pwr_req``
 rises, and the switch turns VDD_NLM on and then raises ``pwr_ack``.
 ``pwr_req`` falls, and the switch turns the rail off and then lowers
-``pwr_ack``. The design changes ``pwr_req`` only while ``pwr_ack`` equals it,
-except when a power-up times out. The switch must meet these rules:
+``pwr_ack``. When ``pwr_req`` can change is on the interface page (Power
+handshake). The switch must meet these rules:
 
 * ``pwr_ack`` rises only once VDD_NLM is within its operating range.
 * VDD_NLM stays on for as long as ``pwr_req`` is 1. The design does not watch
@@ -416,9 +415,7 @@ except when a power-up times out. The switch must meet these rules:
   its operating range. After ``rst_cfg_n``, ``pwr_req`` can fall a few
   ``clk_core`` cycles before the core has closed the clamps.
 * A switch that answers a withdrawn request late must lower ``pwr_ack`` again
-  on its own. The design waits for that fall before it raises ``pwr_req``
-  again, but it cannot tell a late answer that rises within two ``cfg_clk``
-  cycles before its new ``pwr_req`` from the answer to that request.
+  on its own.
 
 Power-up runs when you write ``CTRL.BYPASS`` = 0 with the rail off:
 
@@ -463,10 +460,6 @@ ever. A wait times out on its (``PWR_TIMEOUT`` + 1)th ``cfg_clk`` edge if
        ``pwr_ack`` has fallen.
    * - after ``rst_cfg_n`` with ``pwr_ack`` at 1
      - as for power-down
-   * - power-up with ``pwr_ack`` at 1, a late answer to a withdrawn request
-     - ``pwr_req`` stays 0 while the design waits for ``pwr_ack`` to fall,
-       as for power-down. It then rises, and the tiles start on the answer
-       to it.
    * - any wait with ``PWR_TIMEOUT`` = 0
      - The design waits for ever. A power-up that is never answered leaves
        ``pwr_req`` at 1 and the frames raw.
@@ -764,9 +757,10 @@ page and this page now say:
        power-up
      - ``pwr_req`` rises at once and the tiles start on the late answer
      - ``pwr_req`` waits for ``pwr_ack`` to fall, and the tiles start on the
-       answer to the new request
+       answer to the new request, apart from the exception that the
+       interface page gives (Power handshake)
    * - a ``STATUS`` event of the core, or a BIST result, on its way to the
-       register port at ``rst_core_n``
+       register port at ``rst_core_n`` alone
      - lost
      - kept: the sticky bit is set, ``BIST_FAIL0`` and ``BIST_FAIL1`` take
        the result, and ``BIST_DONE`` stays 0

@@ -470,8 +470,9 @@ otherwise unchanged (it reads 0, ignores the write and is acknowledged like a
 read). A write to ``STATUS`` clears bit 4 where its data has a 1 and leaves
 the other sticky bits as its data says. All sticky bits are cleared by
 ``rst_cfg_n``, and the sticky bits that an abort by ``rst_cfg_n`` causes are
-set after the reset ends. A sticky bit that the core sets reaches ``STATUS``
-within 8 ``cfg_clk`` cycles and 8 ``clk_core`` cycles of its event. Live bits
+set after the reset ends, unless ``rst_core_n`` is asserted before it ends
+(Resets). A sticky bit that the core sets reaches ``STATUS`` within 8
+``cfg_clk`` cycles and 8 ``clk_core`` cycles of its event. Live bits
 reach ``STATUS`` through a synchronizer and can lag the core by up to four
 ``cfg_clk`` cycles.
 
@@ -526,11 +527,13 @@ Power handshake
 switch: ``pwr_req`` rises, the switch turns VDD_NLM on and raises
 ``pwr_ack``; ``pwr_req`` falls, the switch turns the rail off and lowers
 ``pwr_ack``. ``pwr_req`` only changes while ``pwr_ack`` equals it, except
-when a power-up times out. In ``test_mode``, ``pwr_req`` is 1, and a gate on
-VDD holds it there whatever the scan flops hold. ``test_mode`` also opens the
-clamps and starts the tile clocks at once, so the tester must wait for
-``pwr_ack`` to be 1 after raising ``test_mode`` and before the first shift
-edge.
+when a power-up times out, or when a late answer to a withdrawn request
+rises in the two ``cfg_clk`` cycles before a retried ``pwr_req`` rises. That
+answer is then taken for the new request. In ``test_mode``, ``pwr_req`` is
+1, and a gate on VDD holds it there whatever the scan flops hold.
+``test_mode`` also opens the clamps and starts the tile clocks at once, so
+the tester must wait for ``pwr_ack`` to be 1 after raising ``test_mode`` and
+before the first shift edge.
 
 Power-up runs when ``BYPASS`` is written 0 with the rail off:
 
@@ -545,9 +548,9 @@ A wait times out on its (``PWR_TIMEOUT`` + 1)th ``cfg_clk`` edge if
 ``STATUS.RAIL_ON`` has not changed by then. If ``pwr_ack`` has not risen by
 then, ``pwr_req`` falls, ``CTRL.BYPASS`` returns to 1 and
 ``STATUS.PWR_TIMEOUT`` is set. The switch can still answer the withdrawn
-request later. A power-up that starts while ``pwr_ack`` is 1 first waits for
-it to fall, as a power-down does (step 3 below), and only then raises
-``pwr_req``. The tiles start on the answer to that new request.
+request later. A power-up that starts while ``STATUS.RAIL_ON`` is 1 first
+waits for it to fall, as a power-down does (step 3 below), and only then
+raises ``pwr_req``. The tiles start on the answer to that new request.
 
 Power-down runs when ``BYPASS`` is written 1 with the tiles on:
 
@@ -581,11 +584,13 @@ synchronously.
        ``out_valid`` are 0 until it ends. The register port sees it within
        four ``cfg_clk`` cycles, sends the configuration again after it ends,
        and starts the tiles again if the rail is on and ``BYPASS`` is 0. The
-       input discards beats until the next ``hist_sof``. ``out_frame``
-       restarts at 0. A histogram being sent on ``out_`` is cut short. Every
-       event that the core has already taken still reaches the sticky bits
-       of ``STATUS``, and a BIST result on its way still reaches
-       ``BIST_FAIL0`` and ``BIST_FAIL1``, with ``BIST_DONE`` left at 0.
+       input discards beats until the next ``hist_sof``. A beat taken on the
+       last ``clk_core`` edge before the reset is cleared with the input and
+       sets no sticky bit. ``out_frame`` restarts at 0. A histogram being
+       sent on ``out_`` is cut short. Every event that the core has already
+       taken still reaches the sticky bits of ``STATUS``, and a BIST result
+       on its way still reaches ``BIST_FAIL0`` and ``BIST_FAIL1``, with
+       ``BIST_DONE`` left at 0.
    * - ``rst_cfg_n``
      - 40 ns
      - Resets every register to its reset value, so ``BYPASS`` is 1 and
@@ -596,6 +601,11 @@ synchronously.
    * - ``rst_isp_n``
      - 5 ns
      - Clears the pass-through valid bits.
+
+When ``rst_core_n`` is asserted before ``rst_cfg_n`` ends, the two act as one
+reset, and the sticky bits of the abort that ``rst_cfg_n`` caused can read 0
+after both. At power-on, assert ``rst_core_n`` before ``rst_cfg_n`` ends, or
+``STATUS`` can show sticky bits that no event set.
 
 The minimum lengths cover the reset synchronizer, at least two edges of the
 slowest clock that must see the reset (``cfg_clk``), and the two-flop
