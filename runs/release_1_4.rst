@@ -34,7 +34,8 @@ at two after ``rst_cfg_n``; on the RTL as it stood:
 
 A late answer that rises within the two ``cfg_clk`` cycles of the
 ``pwr_ack`` synchronizer before the new ``pwr_req`` cannot be seen in time
-and is still taken as the answer; the integration notes state it.
+and is still taken as the answer; the interface page states it (Power
+handshake).
 
 STATUS events lost at rst_core_n
 --------------------------------
