@@ -227,7 +227,7 @@ The hold uncertainty is 8 ps on every clock.
 
 The insertion delay is the mean clock arrival at the top's port registers,
 which is the reference of every port budget. It was measured by sign-off's
-clock check of release 1.4's routed top (run top-rec-5), and the last column
+clock check of release 1.4's routed top (run signoff-clean-8), and the last column
 gives the largest distance of a port register from that mean over the three
 corners and every mode. ``clk_core`` reaches each tile through a clock gate
 of its own in the top, and the tile's own tree follows.
@@ -235,8 +235,8 @@ of its own in the top, and the tile's own tree follows.
 No crosstalk is analysed in this block. Sign-off has no crosstalk delay or
 noise analysis, the top's flow turns the layout tool's crosstalk repair
 off, and from release 1.2 the top's hold repair stops at its margin. Judge
-crosstalk in your own analysis against the margins of release 1.4's record
-run (top-rec-5), every mode included:
+crosstalk in your own analysis against the margins of release 1.4's clean
+run (signoff-clean-8), every mode included:
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ changes only the top's layout: in its clean run signoff-clean-6 the top
 draws 247.0 mW over the window, 15.8 mW of it in the top's own logic, and
 the static drop is 0.99% on VDD, 1.35% on VDD_NLM and 1.57% on VSS. Release
 1.2 changes no port, pin, budget, constraint or view format. Release 1.4
-(7eacf15) lays the top out anew: in its record run top-rec-5 the top draws
+(1da9da7) lays the top out anew: in its clean run signoff-clean-8 the top draws
 247.1 mW over the window, 15.9 mW of it in the top's own logic, and the
 static drop is 0.90% on VDD, 1.35% on VDD_NLM and 1.57% on VSS.
 
@@ -564,7 +564,7 @@ Because the clamps open and the tile clocks start as soon as ``test_mode``
 rises, wait for ``pwr_ack`` to be 1 before the first shift edge. Change a
 reset pin only between patterns. A shift simulation of release 1.4's routed top
 with the eight routed tiles checked 82,742 bits on the 70 chains, with
-``pwr_req`` at 1 in every sample (run top-rec-5).
+``pwr_req`` at 1 in every sample (run signoff-clean-8).
 
 BIST
 ~~~~
@@ -789,33 +789,31 @@ Sign-off status
      - commit
      - verdict
    * - ``nlm_tile``
-     - signoff-clean-7; top-rec-5
-     - 40bbd3e (release 1.3); 7eacf15 (release 1.4)
-     - signed off with the release bars, 29 checks; passed again in the
-       record run of release 1.4, 28 checks, the record unchanged
+     - signoff-clean-8; signoff-clean-7
+     - 1da9da7 (release 1.4); 40bbd3e (release 1.3)
+     - signed off with the release bars, 29 checks, the record matched, in
+       both
+   * - ``nlm_top`` (release 1.4)
+     - signoff-clean-8
+     - 1da9da7
+     - signed off with the release bars, 30 checks, the record matched
    * - ``nlm_top_eco1`` (release 1.3)
      - signoff-clean-7
      - 40bbd3e
      - signed off with the release bars, 31 checks, records matched
-   * - ``nlm_top`` (release 1.4)
-     - top-rec-5
-     - 7eacf15
-     - SIGNOFF PASS, 29 checks, the record written; not yet run with the
-       release bars on a clean checkout
 
 Release 1.3 passed at both levels in one ``make signoff`` with the release
 bars on a clean checkout of 40bbd3e, and ``make nlm_top_eco1-handoff
 HANDOFF_RUN=signoff-clean-7`` took every view of the top from the ECO's
 layout and read each one back; its MANIFEST names the run and the commit.
-Release 1.4 passed at both levels in its record run, ``make signoff`` with
-``--record`` on 7eacf15, with every own script, and ``make handoff
-HANDOFF_RUN=top-rec-5`` took its views from that build and read each one
-back. The
-views of every release have the same names, ports, pins and formats as
-release 1.1's. In top-rec-5 the top passed with slack in every mode at SS,
-TT and FF (setup +60.4 ps at SS, hold +6.8 ps at FF) and a static drop over
-the steady window of 0.90% on VDD, 1.35% on VDD_NLM and 1.57% on VSS
-against its 2.0% bar. The tile is release 1.1's and passed again with setup
+Release 1.4 passed at both levels in one ``make signoff`` with the release
+bars on a clean checkout of 1da9da7, with every own script, and ``make
+handoff HANDOFF_RUN=signoff-clean-8`` took its views from that run and read
+each one back. The views of every release have the same names, ports, pins
+and formats as release 1.1's. In signoff-clean-8 the top passed with slack
+in every mode at SS, TT and FF (setup +60.4 ps at SS, hold +6.8 ps at FF)
+and a static drop over the steady window of 0.90% on VDD, 1.35% on VDD_NLM
+and 1.57% on VSS against its 2.0% bar. The tile is release 1.1's and passed again with setup
 +70.0 ps at SS, hold +9.8 ps at FF and a drop of 0.31%; the windows of its
 drc over the tile's SRAMs were never drawn. Releases 1.2 (c9f542b, run
 signoff-clean-6), 1.1 (17e945f, run signoff-clean-5) and 1.0 (27cafac, run

@@ -1198,3 +1198,14 @@ used; a run on work that was committed later names the commit that holds it.
      - n/a
      - 9 steps passed, 0 failed, in 17 min 13 s; mutant draws 1,027 s (top) and 808 s (tile)
      - ``release_1_4.rst``
+   * - signoff-clean-8
+     - release 1.4's ``make signoff`` with the release bars on a fresh clone with an empty build (tile and top), then ``make handoff`` and its case
+     - 1da9da7
+     - GDS, sign-off, own scripts, hand-off
+     - +70.0 tile, +60.4 top
+     - 0
+     - +9.8 tile, +6.8 top
+     - n/a
+     - 0 judged markers at both levels
+     - SIGNOFF PASS at both levels with ``--release``, records matched (16 and 17 figures); every own script passed; 1 h 18 min; routed DEFs equal to top-rec-5's; hand-off views built and read back, four bad views refused
+     - ``release_1_4.rst``

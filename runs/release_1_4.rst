@@ -176,6 +176,66 @@ with ``--only lock,design,bench,coverage,mutants`` before them failed its
 design check on 15 bench runs (at most 12), which folding the new tests
 into existing runs mended.
 
+Run signoff-clean-8
+-------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="--release -j 14"`` on a fresh clone
+of 1da9da7, with an empty ``build/`` linked to a new folder under
+``/var/cache``, the shared lock beside the clone and an empty HOME, from
+20:38:29 to 21:56:17 UTC on 2026-12-25 (1 h 18 min), with nothing else
+running. It is release 1.4's run with the release bars. Both levels' routed
+DEFs came out equal byte for byte to those of top-rec-5, and every figure
+of the table above and of the targets is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result
+     - time
+   * - flow-tile, flow-top (from an empty build)
+     - pass, and the tile's planted line-end pad refused
+     - 1 and 2 min
+   * - signoff-tile, release bars
+     - SIGNOFF PASS, 29 checks; the record check matched all 16 figures
+     - 21 min
+   * - signoff-top, release bars
+     - SIGNOFF PASS, 30 checks; the record check matched all 17 figures
+     - 49 min
+   * - flat-timing
+     - pass, every mode at both corners against +15 ps setup and +5 ps hold
+       (+25.3 ps setup at SS in capture, +7.1 ps hold at FF), and the bad
+       case and the slow tile view refused
+     - 2 min
+   * - check-targets
+     - all 16 targets met, and the bad case refused
+     - under 1 min
+   * - reset-outputs
+     - pass (536.5, 627.3 and 1,394.1 ps against 700, 700 and 1,500), and
+       the 100 ps bounds refused
+     - under 1 min
+   * - scan-shift-tile, scan-shift-top
+     - pass (tile 9,166 bits, top 82,742 bits with pwr_req 1 in all 4,533
+       samples), and a broken chain and the pwr_req fault refused
+     - under 1 min each
+   * - bist-netlist
+     - pass, and the read fault refused
+     - 1 min
+   * - test
+     - pass, with all five bench cases refused
+     - 1 min
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS nlm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS nlm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff-all: pass
+
+The mutant draws gave the record run's counts: tile 26 of 30 and 17 of 20,
+top 28 of 30 and 16 of 20.
+
 Against release 1.3
 -------------------
 
@@ -234,9 +294,16 @@ Against release 1.3
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=top-rec-5`` on the same build, at 19:13 UTC,
-built every view of both levels and read each one back; the MANIFEST
-names the run, commit 27054b2 with a clean tree (the design inputs of
+``make handoff HANDOFF_RUN=signoff-clean-8`` in the clone, right after
+that run, built every view of both levels and read each one back; the
+MANIFEST names the run, commit 1da9da7 with a clean tree, and both PASS
+reports with the release bars, each layout the same file that sign-off
+read. ``make handoff-case`` refused all four bad views. These are release
+1.4's views.
+
+Before it, ``make handoff HANDOFF_RUN=top-rec-5`` on the record run's
+build, at 19:13 UTC, built every view of both levels and read each one
+back; the MANIFEST names the run, commit 27054b2 with a clean tree (the design inputs of
 7eacf15, see above), and both PASS reports without the release bars, each
 layout the same file that sign-off read. ``make handoff-case`` refused all
 four bad views (truncated, unpowered and outside abstracts, a SPEF with a
@@ -258,16 +325,15 @@ tile).
 What was not run or stays open
 ------------------------------
 
-* No clean ``make signoff`` with the release bars has been run on release
-  1.4, so release 1.3 stays the release signed off with the release bars.
 * ``ID`` reads 0x4E4C4D02 as in release 1.3, so software cannot tell the two
   apart by it.
-* A late ``pwr_ack`` that rises within the two ``cfg_clk`` cycles of its
-  synchronizer before a retried ``pwr_req`` is still taken as the answer. No
-  test drives that window.
-* The event crossing is cleared only while the register port sees both
-  resets at once, so ``rst_core_n`` must be asserted before ``rst_cfg_n``
-  ends at power-on. The four-state reset bench asserts both together.
+* The power handshake's exception for a late ``pwr_ack`` (the interface
+  page, Power handshake): no test drives that window.
+* The two resets together, and their order at power-on (the interface
+  page, Resets): ``status_reset`` asserts ``rst_core_n`` only after
+  ``rst_cfg_n`` has ended, and the four-state reset bench asserts both
+  together; no test reads the sticky bits with ``rst_core_n`` asserted
+  before ``rst_cfg_n`` ends.
 * ``status_reset`` does not check ``DISCARD`` for a core reset in the very
   cycle that took the beat, which clears the beat before it is classified.
 * The sign-off bench's runs now take 75 s in all, over the 40 s that
